@@ -1,0 +1,553 @@
+Liger-OLM design
+================
+
+The ordered lock manager slice (``olm_slice``) serves one cluster of 16
+packet engines (128 threads). The chip carries four slices, one for each
+cluster, and every flow is pinned to a cluster. Before a thread touches the
+state of a flow it takes a lock on the hashed flow-state address, and the
+slice grants that lock to the flow's packets in their dispatch-sequence
+order, whatever order their requests arrive in. The time from one packet's
+release to the next packet's grant limits the rate of a single flow, so that
+path sets most of the structure described here.
+
+The slice is one flat block on ASAP7 under the restricted cell list, closed
+at 850 MHz. It contains eight ``fakeram_256x128`` SRAMs and about 50,000
+standard cells (estimate). You talk to it through four request ports and four
+grant ports. The words, operations, registers and ordering rules that you see
+at those ports are defined in *Liger-OLM interface*, and the rules for
+engines and chip integration in *Liger-OLM integration notes*.
+
+
+How a lock works
+----------------
+
+Each lock lives in one entry of one bank. The entry holds the flow's tag, the
+thread that holds the lock, the now-serving sequence ``ns`` and a window of
+eight waiter slots for the sequences ``ns+1`` to ``ns+8``. An ACQUIRE whose
+sequence equals ``ns`` is granted at once, and one that falls inside the
+window waits in its slot. A PASS marks a packet that does not need the lock,
+so its turn is skipped. When the holder releases, the slice skips the passed
+slots, moves ``ns`` to the first sequence that is not passed, and grants that
+sequence if its thread is waiting. All of this happens in the one
+read-modify-write of the RELEASE, so the next grant needs no second memory
+access. A request too far ahead of ``ns`` for the window gets RETRY, and a
+request behind ``ns`` gets LATE.
+
+The starting ``ns`` of a flow cannot be taken from whichever request arrives
+first, because a later packet may overtake an earlier one between the
+engines and the slice. The dispatcher therefore marks a packet FIRST when no
+earlier packet of its flow was unfinished at its dispatch. Only a FIRST
+request may allocate an entry, and only an invalid entry or one that has been
+idle for at least one full epoch of 65,536 cycles. Every other request that
+misses gets RETRY until the FIRST request has allocated the entry. Order is
+exact as long as every request that is not FIRST reaches the slice within one
+epoch of its packet's dispatch.
+
+A parity error on an entry leaves it poisoned, and every later request on
+that entry gets ERROR, so a lost holder or waiter can never be overtaken.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - ``olm_req_port``
+     - 4
+     - Two-entry skid buffer with ready from a register, configuration decode
+       on port 0, drop of illegal opcodes
+   * - ``olm_hash``
+     - 4
+     - Invertible mix of the address with the seed, bank, index and tag,
+       remap to the next enabled bank
+   * - ``olm_req_xbar``
+     - 1
+     - 4-to-8 crossbar with a round-robin arbiter for each bank, one enqueue
+       per bank per cycle
+   * - ``olm_bank``
+     - 8
+     - Request queue of ``QUEUE_DEPTH`` entries, SRAM read and write slots,
+       forwarding, grant FIFO of two replies, table initialisation, live-entry
+       count, clock gate
+   * - ``olm_modify``
+     - 8
+     - Combinational lock operation: parity check, tag compare, window-slot
+       select, next-waiter choice, new entry with parity
+   * - ``olm_gnt_xbar``
+     - 1
+     - 8-to-4 crossbar with a round-robin arbiter for each grant port, plus
+       the configuration replies on port 0
+   * - ``olm_config``
+     - 1
+     - Seed, bank enables, error counters, epoch counter, drain and clear
+       sequencing
+   * - ``olm_sram_256x128``
+     - 8
+     - Wrapper around ``fakeram_256x128``
+   * - ``olm_clock_gate``
+     - 8
+     - Wrapper around the ASAP7 integrated clock gate
+
+``QUEUE_DEPTH`` is the one parameter of ``olm_slice``. Its default is 4 and
+the allowed range is 4 to 8 (see `Throughput and queue depth`_).
+
+
+Pipeline
+--------
+
+A request moves through the slice on six clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - E0
+     - The port register accepts the request.
+   * - E1
+     - The hash result (bank, index, tag and operation) is registered.
+   * - E2
+     - The crossbar writes the winner into the bank's queue.
+   * - E3
+     - The SRAM captures the read of the entry, or at E4 if E3 is a write
+       slot of that bank.
+   * - E4
+     - The modify result, the reply and the counter events are registered in
+       the bank, and the reply enters the grant FIFO.
+   * - E5
+     - The grant crossbar loads the reply into the grant port register.
+
+Each bank has one single-port SRAM and uses it in alternating read and write
+slots, set by a phase flop that toggles on every cycle in which the bank's
+clock runs. A bank therefore completes one operation every two cycles. A read
+is issued on a read slot when the queue holds a request, the bank is not
+initialising and its grant FIFO has room for one more reply. The SRAM read
+data goes straight into ``olm_modify``, whose result is registered at the
+next edge.
+
+The write of operation N is issued on the write slot that follows the read of
+operation N+1 (read at edge c, result at c+1, write at c+3), and it is issued
+whether or not N+1 exists. N+1 has therefore read the SRAM before N's result
+was written. The modify result register always holds the latest computed
+entry and its index, and a read whose index matches it takes the register
+instead of the SRAM data. One level of forwarding is enough, because the
+write of N lands before the read of N+2.
+
+An uncontended RELEASE is accepted at E0 and the grant it produces for the
+next waiter is set on the grant port at E5. Release to next grant is
+therefore 5 cycles, or 6 when the request reaches the bank on a write slot,
+against the specification's limit of 9 cycles from port register to port
+register. The SRAM read sits inside that path and cannot be pipelined away,
+so the modify step is held to one cycle. Up to three registers may be added
+on crossbar wires if placement calls for them. They go on the grant crossbar
+first, where they cost no throughput, and every register on the request
+crossbar's credit loop raises the minimum ``QUEUE_DEPTH`` by one.
+
+
+Lock entries and memories
+-------------------------
+
+Each bank is one ``fakeram_256x128`` SRAM with one 128-bit lock entry per
+word, so a bank holds 256 entries and the slice 2,048. Every entry carries
+eight parity bits, one for each 15-bit group of the other 120 bits. The field
+layout is given in *Liger-OLM interface*, section *Lock entry*.
+
+The SRAM is 16.72 by 84 um, with every pin on its left edge on M4 (read data
+at the bottom, write data above it, address and controls at the top). It has
+no write mask, so every write is a full word. Its Liberty is typical only,
+with a clock-to-output delay of 218 ps and 50 ps of setup and hold. Sign-off
+derates it by 10%, and every figure below that rests on it is marked as an
+estimate. The project writes its own simulation model of the SRAM, in which
+read data is undefined after a cycle without ``ce_in``.
+
+After reset, and after an accepted seed or bank-enable write, every enabled
+bank writes all 256 entries to zero (invalid, with good parity), one entry
+per cycle. While ``scan_en`` is high the SRAM wrapper holds ``ce_in`` low, so
+a scan shift never writes the table.
+
+
+Clocks, reset and modes
+-----------------------
+
+The slice has one clock port, ``clk``, and one clock domain, so there is no
+clock-domain crossing. The functional clock and the scan shift clock arrive
+on the same port and are never active together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 24 40
+
+   * - Mode
+     - Clock
+     - Port
+     - Period
+     - Case analysis
+   * - ``func``
+     - ``core_clk``
+     - ``clk``
+     - 1176 ps (850 MHz)
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``scan_clk``
+     - ``clk``
+     - 10 ns (100 MHz)
+     - ``scan_en`` = 1
+
+Setup is closed at SS, 0.63 V and 100 C, and hold at every corner including
+FF. Setup uncertainty is 35 ps, hold uncertainty 8 ps, and OCV is 5%. In
+``func`` every input has 530 ps of input delay and every output 590 ps of
+output delay. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+5 fF. In ``shift`` the tester takes 30% of the period on the inputs and on the
+outputs.
+
+``rst_n`` is synchronous and active low. It is registered once, and that
+register resets the logic. The request ports' ready registers clear from
+``rst_n`` itself, one edge earlier, so that no port accepts a request while
+the logic behind it is in reset. The exact behaviour is given in
+*Liger-OLM interface*, section *Reset*.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each bank has its own clock gate over its queue, pipeline, grant FIFO,
+initialisation counter, live-entry count and SRAM clock. The gate is enabled
+when any of these holds:
+
+* a hash-stage register holds a request for the bank,
+* the queue is not empty, or a read or write is in flight,
+* the grant FIFO is not empty,
+* the bank is initialising,
+* the logic is in reset.
+
+The hash-stage term wakes an idle bank one edge before its queue is written,
+and the reset term lets a gated bank see the edges that reset it. A disabled
+bank stays gated outside reset. ``scan_en`` drives the test enable of every
+gate, so every gate is open in ``shift``.
+
+Scan
+~~~~
+
+Scan is full. Muxed scan flops (``SDFHx*``) replace the flops after the
+floorplan, and after a first global placement they are stitched by location
+into eight chains of equal length, from ``scan_in[i]`` to ``scan_out[i]``.
+The RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell and SRAM area at 53% utilization, with a
+height 1.4 times the width. The outline derived here is provisional. It is set
+at RTL freeze from the synthesized cell area, and then held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Figure
+   * - Standard cells, about 50,000 (estimate)
+     - 5,500 to 7,000 um2
+   * - SRAMs, 8 x 16.72 x 84 um (estimate, from the abstract)
+     - 11,236 um2
+   * - Core at 53% utilization
+     - 31,600 to 34,400 um2
+   * - Core at 1.4:1
+     - 150 x 210 um to 157 x 220 um
+   * - Standard-cell density outside the SRAMs
+     - about 30%
+
+The columns below add up to the smaller core. Across the width this is
+14 + 2 x (16.72 + 20 + 16.72) + 15 + 14 = 149.9 um, and along the height
+84 + 42 + 84 = 210 um. If the synthesized area calls for a larger core, the
+extra width goes to the four bank channels and the extra height to the middle
+band. The die is 1.4 times as tall as it is wide, within 1%.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The SRAMs stand in four facing pairs. Two pairs sit flush with the north core
+edge and two with the south, and each pair has a bank channel of about 20 um
+between its SRAMs. Every SRAM faces the channel with its pins, and is turned
+so that its address and control pins point at the middle band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Bank
+     - Row
+     - Position in its pair
+     - Orientation
+   * - 0, 2
+     - north
+     - west of the channel
+     - R180
+   * - 1, 3
+     - north
+     - east of the channel
+     - MX
+   * - 4, 6
+     - south
+     - west of the channel
+     - MY
+   * - 5, 7
+     - south
+     - east of the channel
+     - R0
+
+Banks 0 to 3 run from west to east along the north edge, and banks 4 to 7
+along the south edge. Banks 0, 1, 4 and 5 form the western pairs.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Region
+     - Width
+     - Contents
+   * - West column
+     - 14 um
+     - Request pins and port registers
+   * - Middle band
+     - 42 um
+     - Hash units, both crossbars, configuration
+   * - Channel mouths, in the middle band
+     - 
+     - Each bank's queue, grant FIFO, initialisation and live count
+   * - Bank channels
+     - 20 um
+     - Each bank's read, modify and write path and its SRAM hold buffers,
+       beside the SRAM pins
+   * - Spine, between the western and eastern pairs
+     - 15 um
+     - Clock and reset from the north, scan ports from the south
+   * - East column
+     - 14 um
+     - Grant port registers and pins
+
+Only the read, modify and write path and the hold buffers stay in the
+channels. A channel that also held the queues and FIFOs of its two banks
+would be far denser than the rest of the block.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Edge
+     - Pins
+     - Count
+   * - North
+     - ``clk``, ``rst_n``, on the spine
+     - 2
+   * - West
+     - request ports, beside the middle band, port 0 northmost
+     - 264
+   * - East
+     - grant ports, beside the middle band, port 0 northmost
+     - 132
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``, on the spine
+     - 17
+
+Routing layers and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, with M1 used inside the cells. M8 and M9
+carry supplies only. The top level keeps a third of the M7 tracks over the
+block for the cluster buses that cross it. These are groups of 32 vertical M7
+tracks (2.048 um at the 64 nm pitch), repeated every 96 tracks (6.144 um),
+starting at the die's west edge and running its full height. The block draws
+nothing on M7 inside a group. A die 150 um wide holds 25 groups.
+Long crossbar nets that lose M7 drop onto M5 and M6, where SRAM pin access
+already crowds the channels, so congestion in the channel mouths is watched
+from the first global route.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid uses M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
+only between the reserved groups, and M8 and M9 straps. The M9 straps are the
+block's supply pins (``VDD`` and ``VSS``). Each SRAM joins the grid through M5
+straps laid over its M4 supply rails.
+
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Register to register
+     - 1176 - 35 uncertainty, less 5% OCV
+     - about 1,085 ps
+   * - SRAM read into the modify register (estimate)
+     - 1176 - 35 - 240 (218 ps clock to output, derated 10%) - 33 (register
+       setup) = 868 ps, less 5% OCV
+     - about 825 ps
+   * - Request input to port register
+     - 1176 - 530 - 35 = 611 ps, less 5% OCV
+     - about 580 ps
+   * - Port register to grant output
+     - 1176 - 590 - 35 = 551 ps, less 5% OCV
+     - about 525 ps
+
+The 825 ps cover the whole modify step: parity check, tag compare,
+window-slot select, next-waiter choice and the forwarding mux, all without
+the complex gates that the restricted list removes. The grant outputs and the
+request ready outputs come straight from registers, and the request inputs
+reach the port registers through little more than the skid buffer's input
+mux.
+
+Throughput and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight banks at one operation every two cycles give a peak of 4.0 operations
+per cycle. The sustained workload on uniformly hashed locks must reach 3.0,
+and what it loses to bank collisions depends on ``QUEUE_DEPTH``. The
+estimates below come from a queueing model with all four ports saturated and
+uniform banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 25 20
+
+   * - ``QUEUE_DEPTH``
+     - Credit loop
+     - Read-slot start modelled
+     - Operations per cycle
+   * - 2
+     - no added delay
+     - no
+     - 2.90
+   * - 3
+     - no added delay
+     - no
+     - 3.08
+   * - 4
+     - no added delay
+     - no
+     - 3.20
+   * - 8
+     - no added delay
+     - no
+     - 3.49
+   * - 4
+     - no added register
+     - yes
+     - 3.17
+   * - 4
+     - one added register
+     - yes
+     - 2.94
+   * - 4
+     - three added registers
+     - yes
+     - 2.71
+
+Each register on the request crossbar's credit loop costs about 0.2
+operations per cycle at depth 4, and a deeper queue wins it back. The
+rule is therefore that ``QUEUE_DEPTH`` is at least 4 plus one for each
+register on the request crossbar's credit loop. Depths of 2 and 3 miss the
+target and are not allowed. The workload run measures the figure on the RTL
+(``FIGURE ops_per_cycle``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each SRAM is taken at 5 mW (estimate), 40 mW for the eight, plus the logic
+power from the workload run's activity. The static drop on each supply net
+must stay within 3% of the supply, about 21 mV at the typical 0.7 V corner on
+which power is computed. The SRAMs alone then draw about 57 mA (estimate).
+The drop is measured from the M9 supply pins, so whatever the chip's grid
+loses above them counts against the chip's own share of the drop.
+
+
+Restricted cell list
+--------------------
+
+A project script builds the restricted Liberty and LEF under ``build/`` from
+the installed kit. Synthesis, placement, the clock tree, repair and fill see
+only that list. It removes:
+
+* every cell of 0.25 or 0.33 drive (``xp25``, ``xp33``),
+* the AO33, AOI33, OA33, OAI33, AO333, AOI333, OA333 and OAI333 families at
+  every drive,
+* NAND4 and NOR4 at every drive,
+* every SLVT flip-flop, scan flip-flop and clock gate.
+
+This takes 41 of the 202 cells in each threshold voltage's standard
+libraries, and in SLVT also every sequential cell except the latches. SLVT
+combinational
+cells remain, capped at 28% of the logic cells, where fill, decap and tap
+cells count in neither share. The final netlist report counts removed cells,
+of which none may appear anywhere (fill and hold buffers included), and the
+SLVT share.
+
+
+Verification
+------------
+
+The lock protocol (FIRST, the window, passes, allocation and the epoch rule)
+and the bank pipeline (alternating slots and forwarding) are each checked in
+a small Murphi model for ownership, data, order and deadlock (``make
+model``). Each counterexample becomes a testbench case.
+
+The self-checking testbench drives the four request ports against a
+reference model written from *Liger-OLM interface*. Functional runs hold
+``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - Sustained uniform workload on every port, prints
+       ``FIGURE ops_per_cycle`` (at least 3.0) and gives the activity for power
+   * - ``+test=latency``
+     - Uncontended release to grant on an idle, gated bank, prints
+       ``FIGURE release_grant_cycles`` (at most 9)
+   * - ``+test=ordering``
+     - Out-of-order arrival after reset and after a take-over, FIRST and
+       non-FIRST misses, two ports on one lock, waiters on other grant ports
+       than their releasers
+   * - ``+test=window``
+     - Window slots, passes, wrap at 4096, RETRY and LATE
+   * - ``+test=config``
+     - Every register, seed write with a lock held and a waiter, enable masks
+       0x00 and 0xFE, counter saturation
+   * - ``+test=errors``
+     - Protocol errors, dropped opcodes, parity error injected through the
+       SRAM model, poisoned entries
+   * - ``+test=grant_saturation``
+     - Replies from every bank to one grant port
+   * - ``+test=reset``
+     - Reset with valid high on every port, in mid-traffic, and a request in
+       the first cycle after reset ends
+
+A four-state simulation checks that no control output is unknown after
+reset, and a scan shift simulation passes a pattern through every chain.
