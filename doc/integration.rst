@@ -14,11 +14,23 @@ Dispatcher and engines
 * Number the packets of each flow consecutively, modulo 4096.
 * Mark a packet FIRST when no earlier packet of its flow was unfinished at
   its dispatch, and send the mark with the packet's ACQUIRE or PASS.
-* Send exactly one ACQUIRE or one PASS for each packet and lock, and a
-  RELEASE from the thread that was granted.
-* Every request that is not FIRST must reach the slice within 65,536 cycles
-  of its packet's dispatch. A later request can find its flow's entry taken
-  over by another flow, and then gets RETRY for as long as it is sent.
+* Send exactly one ACQUIRE or one PASS for each packet and lock, apart from
+  the resends after RETRY, and a RELEASE from the thread that was granted.
+* Every request that is not FIRST must reach the slice within one epoch
+  (65,536 cycles) of its packet's dispatch, and every resend of it within one
+  epoch of the cycle in which the slice sets the RETRY on its grant port. The
+  time the RETRY takes to reach the engine therefore counts against the
+  bound. A request that arrives later can find its flow's entry taken over by another
+  flow, and then gets RETRY for as long as it is sent.
+
+A packet is finished, for the FIRST mark of the packets after it, once its
+engine has sent RELEASE, or once its PASS has taken effect. A RELEASE can be
+counted at once because the entry stays held until it arrives. A PASS that
+succeeds gets no reply, so the engine must count it finished only when the
+settle time (*Liger-OLM interface*, section *Latency*) has passed since the
+edge that accepted it and no reply has come. If the next packet were marked FIRST while the PASS was
+still on its way, it could overtake the PASS and allocate the entry at its own
+sequence, and the PASS would then get LATE.
 
 Replies leave on the grant port of the thread they name, which for a grant
 after a RELEASE or PASS is the waiter's, not the releaser's. The grant ports
@@ -34,16 +46,21 @@ presented.
    * - GRANT
      - Works on the flow state, then sends RELEASE with the granted sequence.
    * - RETRY
-     - Sends the same request again after a back-off. RETRY lasts while the
-       packet's FIRST predecessor has not arrived, while the window is full,
-       while another flow holds the entry, or for up to two epochs while a
-       FIRST take-over waits for an idle entry to age.
+     - Sends the same request again after a back-off, with the same FIRST
+       mark, sequence and thread. RETRY lasts while the packet's FIRST
+       predecessor has not arrived, while the window is full, while another
+       flow holds the entry, or for up to two epochs while a FIRST take-over
+       waits for an idle entry to age.
    * - LATE
-     - Drops the packet or hands it to software. The packet's turn has
-       passed, which happens only after a protocol fault or a lost table.
+     - Drops the packet or hands it to software.
    * - ERROR
-     - Drops the packet and reports it. The cause is a protocol fault, a
-       parity error or a refused configuration write.
+     - Drops the packet and reports it.
+
+While the dispatcher and every engine keep these rules, no engine receives
+LATE, and a lock request gets ERROR only after a parity error on its entry.
+Any other LATE or ERROR points to a fault of the dispatcher or an engine, and
+never to a normal race between requests. A refused configuration write also
+replies ERROR, to the thread that sent it.
 
 
 Reset

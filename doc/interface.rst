@@ -328,7 +328,7 @@ counts every cycle, so an epoch lasts 65,536 cycles and epoch ``k`` starts
 ``65,536 k`` cycles (within two cycles) after the first edge that samples
 ``rst_n`` high. The age of an entry is ``(epoch - stamp) mod 4``. The epoch
 that an operation uses is that of some cycle between its acceptance and its
-reply, or the slice's next quiet point if it has no reply.
+reply, or between its acceptance and its taking effect if it has no reply.
 
 
 Lock operation
@@ -479,11 +479,9 @@ A SEED_HI or BANK_ENABLE write moves every lock to another entry, so it runs
 in these steps:
 
 1. Ready falls on every request port.
-2. The slice drains. Every lock request accepted on ports 1 to 3 before
-   ready fell takes effect under the old configuration and gets its reply.
-   A request that port 0 accepted behind the write may take effect before or
-   after it, so send nothing on port 0 between the write and its reply when
-   the outcome matters.
+2. The slice drains. Every lock request accepted before ready fell takes
+   effect under the old configuration and gets its reply, unless it is
+   held on port 0 behind a second configuration request (see below).
 3. The write is refused if any bank's live count is not zero, or, for
    BANK_ENABLE, if the mask is zero. A refused write replies ERROR, adds one
    to the protocol counter and changes nothing.
@@ -493,9 +491,16 @@ in these steps:
 5. Ready returns.
 
 While a configuration request is in progress, port 0 takes no other
-configuration request. Because a poisoned entry that was live keeps its
-bank's live count above zero, seed and enable writes are refused from then
-until the next reset.
+configuration request. A second configuration request that sits behind a
+seed or enable write in port 0's buffer waits there until the write has
+replied, and so does every request behind it on port 0. The drain counts
+only lock operations, that is lock requests at the head of a port buffer and
+those in the hash registers, bank queues, bank pipelines and grant FIFOs. It
+never waits for a configuration request, so the write completes, and the
+requests held behind it take effect after the write.
+
+Because a poisoned entry that was live keeps its bank's live count above
+zero, seed and enable writes are refused from then until the next reset.
 
 
 Counters
@@ -563,12 +568,46 @@ accepted at E0 and its reply is set at E5 (*Liger-OLM design*, section
 RELEASE or PASS produces for a waiter. The release-to-grant figure is 5 or 6
 cycles, from the edge that accepts the RELEASE to the edge that sets
 ``gnt_valid`` for the next waiter. A configuration read and the writes that
-reply at once take a few cycles. Under load no latency is specified beyond
+reply at once take a few cycles. Under load no reply latency is specified beyond
 round-robin fairness at each bank and each grant port, and every accepted
 request that is due a reply gets it.
 
+Every accepted lock operation takes effect within the *settle time* of the
+edge that accepted it. The settle time is ``8 * QUEUE_DEPTH + 2`` cycles,
+which is 34 cycles at the default depth of 4 and 66 cycles at depth 8. It is
+the longest path through the pipeline when every bank in the request's way
+has a full queue and completes one operation every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Hash register loaded after acceptance
+     - 1
+   * - Two lock requests ahead of it on its own port (one in the buffer, one
+       in the hash register), each waiting at the crossbar for a full queue
+       at its bank
+     - ``2 * 2 * QUEUE_DEPTH``
+   * - Waiting at the crossbar for a full queue at its own bank
+     - ``2 * QUEUE_DEPTH``
+   * - The ``QUEUE_DEPTH - 1`` operations ahead of it in the queue, then its
+       own SRAM read
+     - ``2 * QUEUE_DEPTH``
+   * - Modify result registered
+     - 1
+   * - Total
+     - ``8 * QUEUE_DEPTH + 2``
+
+A request waiting at the crossbar gets a queue slot within four freed slots,
+because the arbiter is round robin over four ports, and ``2 * QUEUE_DEPTH``
+cycles cover that at every allowed depth. A seed or enable write can hold a
+lock request on port 0 for longer (see `Configuration registers`_), but only
+while the engines must have no packet in flight anyway.
+
 The slice is *quiet* when it has accepted no request and sent no reply for
-64 cycles, and no configuration write is waiting for its reply. By then
+the settle time, and no configuration write is waiting for its reply. By then
 every accepted operation has taken effect and every event has been counted.
 
 
@@ -618,10 +657,9 @@ LATE
    of 3 gives ``d`` = 4 and a wait in slot 3.
 
 Take-over after an epoch
-   A FIRST miss takes over an idle entry of another flow only when the
-   entry's age is at least 2. An entry that went idle in epoch ``e`` can be
-   taken over from the start of epoch ``e+2``, which is after more than one
-   and at most two epochs. Because the stamp has two bits, an entry idle for
+   Following the miss table, an entry that went idle in epoch ``e`` can be
+   taken over by another flow's FIRST request from the start of epoch
+   ``e+2``, which is after more than one and at most two epochs. Because the stamp has two bits, an entry idle for
    4k or 4k+1 epochs (k at least 1) looks young again, and a FIRST take-over
    gets RETRY until its age reaches 2. A take-over can therefore be refused
    for up to two epochs in a row. Where the epoch that an operation uses

@@ -41,7 +41,8 @@ request may allocate an entry, and only an invalid entry or one that has been
 idle for at least one full epoch of 65,536 cycles. Every other request that
 misses gets RETRY until the FIRST request has allocated the entry. Order is
 exact as long as every request that is not FIRST reaches the slice within one
-epoch of its packet's dispatch.
+epoch, counted from its packet's dispatch and again from each RETRY it gets
+(*Liger-OLM integration notes*, section *Dispatcher and engines*).
 
 A parity error on an entry leaves it poisoned, and every later request on
 that entry gets ERROR, so a lost holder or waiter can never be overtaken.
@@ -131,13 +132,15 @@ initialising and its grant FIFO has room for one more reply. The SRAM read
 data goes straight into ``olm_modify``, whose result is registered at the
 next edge.
 
-The write of operation N is issued on the write slot that follows the read of
-operation N+1 (read at edge c, result at c+1, write at c+3), and it is issued
-whether or not N+1 exists. N+1 has therefore read the SRAM before N's result
-was written. The modify result register always holds the latest computed
-entry and its index, and a read whose index matches it takes the register
-instead of the SRAM data. One level of forwarding is enough, because the
-write of N lands before the read of N+2.
+The write of an operation is issued on the next write slot after its result
+is registered (read at edge c, result at c+1, write at c+3), whether or not
+another operation follows. The next operation, if there is one, has
+therefore read the SRAM before that write. The modify result register always holds the latest
+computed entry and its index, and a read whose index matches it takes the
+register instead of the SRAM data. One level of forwarding is enough, because
+a write lands before the read of the second operation after it. The register's valid
+bit is cleared by reset and at the start of every table clear, so a read
+after a clear never forwards an entry from before it.
 
 An uncontended RELEASE is accepted at E0 and the grant it produces for the
 next waiter is set on the grant port at E5. Release to next grant is
