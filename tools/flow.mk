@@ -1,0 +1,106 @@
+# Layout flow with laypnr
+
+ROUTER := /usr/local/bin/laypnr
+VIEWER := openroad
+FLOW_THREADS := 8
+FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
+FLOW_NETLIST ?= $(CURDIR)/$(BUILD)/synth/$(TOP).v
+FLOW_SDC ?= $(CURDIR)/$(BUILD)/synth/$(TOP).sdc
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
+PLACED_DEF = $(FLOW_WORK)/results/placed.def
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
+	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
+PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl
+CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
+FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
+
+# The stock flow, on the router's binary and the restricted kit. The -o files keep it
+# from synthesizing again: stages are redone by content stamps here, never by dates.
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_MACRO_LEF=$(KIT_MACRO_LEF) \
+	KIT_LEF="$(KIT_LEF)" KIT_LIB_SS="$(KIT_LIB_SS)" KIT_LIB_TT="$(KIT_LIB_TT)" KIT_LIB_FF="$(KIT_LIB_FF)" \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Environment of the checks that run outside the stock flow
+CHECK_ENV = RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
+	SDC_FILE=$(FLOW_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk
+
+# Fail on the messages that mean a broken stage: an SDC object that matches nothing,
+# an unconstrained endpoint or an error. Macros and supplies are checked by
+# flow/place_checks.tcl, which stops on a fault.
+define scan_log
+	@if grep -nE "\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)|[1-9][0-9]* unconstrained endpoint|\[ERROR" $(1); then \
+		echo "flow: $(1) reports the faults above"; exit 1; \
+	fi
+endef
+
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-case layout-picture
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call stamp,flow_floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
+	@echo "flow: floorplan of $(FLOW_NETLIST)"
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call scan_log,$(FLOW_LOGS)/1_*.log $(FLOW_LOGS)/2_*.log)
+
+place: $(PLACED_DEF)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,flow_place,$(PLACE_SCRIPTS))
+	@echo "flow: placement"
+	$(ORFS) do-place
+	$(call scan_log,$(FLOW_LOGS)/3_[1-5]_*.log)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	$(CHECK_ENV) $(ROUTER) -threads $(FLOW_THREADS) -exit flow/place_checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_9_place_checks.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(call scan_log,$(FLOW_LOGS)/3_9_place_checks.log)
+	ODB_FILE=$< DEF_FILE=$@ $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_9_write_def.log 2>&1
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,flow_cts,$(CTS_SCRIPTS))
+	$(ORFS) do-cts
+	$(call scan_log,$(FLOW_LOGS)/4_*.log)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+	$(call scan_log,$(FLOW_LOGS)/5_*.log)
+
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow_final,$(FINAL_SCRIPTS))
+	$(ORFS) do-final do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
+	ODB_FILE=$@ DEF_FILE=$(FLOW_WORK)/results/final.def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/6_9_write_def.log 2>&1
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_ENV) PLACED_DEF=$(PLACED_DEF) $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl
+
+# Layout pictures of the placed design
+layout-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen $(CHECK_ENV) PICTURE_DIR=$(FLOW_WORK)/pictures PLACED_DEF=$(PLACED_DEF) \
+		$(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+# Show the check failing on a placed design with one SRAM turned to R0
+CASE_DEF = $(FLOW_WORK)/case/sram_turned.def
+
+check-floorplan-case: $(PLACED_DEF)
+	mkdir -p $(dir $(CASE_DEF))
+	awk '!done && / fakeram_256x128 \+ FIXED / { sub(/\) [A-Z]+ ;$$/, ") N ;"); done = 1 } { print }' $< > $(CASE_DEF)
+	@if $(CHECK_ENV) PLACED_DEF=$(CASE_DEF) $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl > $(CASE_DEF).log 2>&1; then \
+		echo "check-floorplan-case: FAIL, the turned SRAM was not caught"; exit 1; \
+	else \
+		grep "check_floorplan: FAIL" $(CASE_DEF).log; \
+		echo "check-floorplan-case: PASS, the check refused the turned SRAM"; \
+	fi
