@@ -34,11 +34,12 @@ override export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # Floorplan
-# Provisional outline, until RTL freeze. Synthesis gives 14,393.7 um2 of cells and SRAMs,
-# so 53% utilization needs 27,158 um2 of core: 139.266 x 194.94 um (2,579 sites, 722 rows,
-# height 1.400 x width), with a 1.08 um margin to the die (aspect 1.394).
-export DIE_AREA = 0 0 141.426 197.1
-export CORE_AREA = 1.08 1.08 140.346 196.02
+# Outline at RTL freeze. Synthesis at QUEUE_DEPTH 8 gives 4,042 um2 of cells and
+# 11,236 um2 of SRAMs; the scan swap adds 6,767 x 0.0729 = 493 um2. At 53% the core
+# needs 29,757 um2: 145.80 x 204.12 um (2,700 sites, 756 rows, height 1.400 x width),
+# with a 1.08 um margin to the die (147.96 x 206.28 um, aspect 1.394).
+export DIE_AREA = 0 0 147.96 206.28
+export CORE_AREA = 1.08 1.08 146.88 205.2
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_insert.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)pins.tcl
 
