@@ -9,10 +9,11 @@ FLOW_SDC ?= $(CURDIR)/$(BUILD)/synth/$(TOP).sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_WORK)/results/placed.def
+PLACED_NETLIST = $(FLOW_WORK)/results/placed.v
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl
+PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
 
@@ -62,7 +63,7 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	$(CHECK_ENV) $(ROUTER) -threads $(FLOW_THREADS) -exit flow/place_checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_9_place_checks.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	$(call scan_log,$(FLOW_LOGS)/3_9_place_checks.log)
-	ODB_FILE=$< DEF_FILE=$@ $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_9_write_def.log 2>&1
+	ODB_FILE=$< DEF_FILE=$@ VERILOG_FILE=$(PLACED_NETLIST) $(ROUTER) -exit flow/write_placed.tcl > $(FLOW_LOGS)/3_9_write_def.log 2>&1
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
