@@ -32,12 +32,32 @@ foreach iterm [$rst_net getITerms] {
   }
 }
 
-# Cut the flops into vertical slices of equal count, west to east
+# Centre of a cell
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set by_x [lsort -integer -index 1 [lmap inst $scan_flops {list $inst [lindex [centre $inst] 0]}]]
+
+# Find the chain tails: the grant valid and request ready registers
+# A chain must end on a flop that reset sets, or scan_out stays unknown after reset in
+# functional mode. These eight are reset and already drive ports of their own.
+set tails {}
+set body {}
+foreach inst $scan_flops {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_gnt_xbar.gnt_valid_q\[*} $name] || [string match {g_port\[*\].u_port.ready_q*} $name]} {
+    lappend tails $inst
+  } else {
+    lappend body $inst
+  }
+}
+if {[llength $tails] != $chains} {
+  error "scan_stitch: [llength $tails] tail registers found, $chains expected: [lmap inst $tails {$inst getName}]"
+}
+set tails [lmap item [lsort -integer -index 1 [lmap inst $tails {list $inst [lindex [centre $inst] 0]}]] {lindex $item 0}]
+
+# Cut the other flops into vertical slices of equal count, west to east
+set by_x [lsort -integer -index 1 [lmap inst $body {list $inst [lindex [centre $inst] 0]}]]
 set count [llength $by_x]
 
 # Order each slice as a U from the south edge: up its west half, down its east half,
@@ -77,6 +97,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [lreplace $flops $other $other $reset_register]
     lset order $chain $flops
   }
+}
+
+# End each chain on a tail, the westmost tail on the westmost chain
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tail [lindex $tails $chain]
+  lassign [centre [lindex $order $chain end]] x0 y0
+  lassign [centre $tail] x1 y1
+  lset order $chain [concat [lindex $order $chain] [list $tail]]
+  puts [format "scan_stitch: chain %d ends on %s, %.1f um from the flop before it" $chain [$tail getName] \
+    [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
 }
 
 # Net that a pin drives, made when it has none

@@ -3,7 +3,7 @@
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(FLOORPLAN_DEF)
 source [file join [file dirname [info script]] .. flow floorplan.tcl]
 
 set block [ord::get_db_block]
@@ -47,6 +47,9 @@ set core_area [expr {($::floorplan::core_x1 - $::floorplan::core_x0) * ($::floor
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -263,15 +266,49 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# Walk the routed wires, whose vias are judged by their M7 boxes at the placed offset
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set routed 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire != "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] == $m7 && [crosses_group [um [$shape xMin]] [um [$shape xMax]] $groups]} {
-        incr in_group
+  if {$wire == "NULL"} {
+    continue
+  }
+  incr routed
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] == $m7} {
+            lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] == $m7} {
+        lappend boxes [list [$shape xMin] [$shape xMax]]
+      }
+      foreach box $boxes {
+        if {[crosses_group [um [lindex $box 0]] [um [lindex $box 1]] $groups]} {
+          incr in_group
+        }
       }
     }
   }
 }
+puts "check_floorplan: $routed routed nets walked for M7"
+
+# Pins and blockages on M7
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
