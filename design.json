@@ -22,7 +22,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=window",
+      "+test=config",
+      "+test=errors",
+      "+test=grant_saturation",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/olm_tb_pkg.sv",
