@@ -36,6 +36,11 @@ help:
 	@echo "make place      layout through global placement"
 	@echo "make signoff    every stage to GDS, then the whole sign-off run"
 
+# Landing checks
+.PHONY: test
+test:
+	scripts/run_tests.sh
+
 -include model/model.mk
 -include mk/*.mk
 -include tools/*.mk

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/olm_slice.toml
+passed=0
+failed=0
+failures=()
+
+# Run one step and keep its log
+step() {
+  local name=$1
+  shift
+  local log=build/test/$name.log
+  mkdir -p build/test
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log"
+  fi
+}
+
+# Run sign-off, whose exit status is 0 only for PASS, OPEN or PARTIAL
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$config" "$@" --out "$out" -j 8
+}
+
+step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+step synthesis make synth
+step cell_report make cell-report
+step placement make place
+step floorplan make check-floorplan
+step equivalence make equivalence NETLIST=build/flow/results/placed.v
+step early signoff_step build/signoff/ci_early --early build/flow/results/placed.def
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
