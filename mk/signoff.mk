@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
+SIGNOFF_ARGS ?= -j 8
 SIGNOFF_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan
 SIGNOFF_FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 SIGNOFF_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run))
@@ -34,7 +35,7 @@ signoff-step-%:
 # The whole sign-off run, which passes only on its last line SIGNOFF PASS (OPEN and PARTIAL exit 0)
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
 	@verdict="$$(tail -1 $(SIGNOFF_LOG))"; \
 	echo "signoff: the run ended with $$verdict"; \
-	test "$$verdict" = "SIGNOFF PASS"
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac

@@ -5,6 +5,19 @@ design = "design.json"
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement; scan_en holds them in functional mode"
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req*_data[51]", "req*_data[52]", "req*_data[53]", "req*_data[54]", "req*_data[55]", "req*_data[56]", "req*_data[57]", "req*_data[58]", "req*_data[59]"]
+reason = "request word bits 59 to 51 are reserved and ignored by the slice, as the interface specification states"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/olm_slice_func.sdc"]
