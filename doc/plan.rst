@@ -249,31 +249,38 @@ Outline
 ~~~~~~~
 
 The core area is the standard-cell and SRAM area at 53% utilization, with a
-height 1.4 times the width. The outline derived here is provisional. It is set
-at RTL freeze from the synthesized cell area, and then held.
+height 1.4 times the width. The plan estimated 5,500 to 7,000 um2 of standard
+cells and a core of about 150 x 210 um. The outline was set at RTL freeze from
+the synthesized netlist at ``QUEUE_DEPTH`` 8, with the scan flops counted, and
+is now held.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 55 45
 
    * - Item
      - Figure
-   * - Standard cells, about 50,000 (estimate)
-     - 5,500 to 7,000 um2
-   * - SRAMs, 8 x 16.72 x 84 um (estimate, from the abstract)
+   * - Standard cells after synthesis (34,664 cells)
+     - 4,042 um2
+   * - Scan flops in place of plain flops, 6,767 x (0.3645 - 0.2916) um2
+     - 493 um2
+   * - SRAMs, 8 x 16.72 x 84 um (from the abstract)
      - 11,236 um2
    * - Core at 53% utilization
-     - 31,600 to 34,400 um2
-   * - Core at 1.4:1
-     - 150 x 210 um to 157 x 220 um
-   * - Standard-cell density outside the SRAMs
-     - about 30%
+     - 29,757 um2
+   * - Core at 1.4:1, on the 0.054 um site and the 0.27 um row
+     - 145.80 x 204.12 um (2,700 sites, 756 rows)
+   * - Die, with a 1.08 um margin on every side
+     - 147.96 x 206.28 um, aspect 1.394
 
-The columns below add up to the smaller core. Across the width this is
-14 + 2 x (16.72 + 20 + 16.72) + 15 + 14 = 149.9 um, and along the height
-84 + 42 + 84 = 210 um. If the synthesized area calls for a larger core, the
-extra width goes to the four bank channels and the extra height to the middle
-band. The die is 1.4 times as tall as it is wide, within 1%.
+The standard cells came in at about two thirds of the plan's estimate, so the
+outline is smaller than planned. The bank channels (20 um) and the spine
+(15 um) keep their planned widths, so across the width the two side columns
+take the difference: 2 x (16.72 + 20 + 16.72) + 15 = 121.9 um, which leaves
+11.96 um for each side column. Along the height the middle band is
+204.12 - 2 x 84 = 36.12 um. The request and grant pins still fit beside the
+band. Later RTL changes keep this outline unless the cell area grows past what
+53% allows.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -322,10 +329,10 @@ Regions
      - Width
      - Contents
    * - West column
-     - 14 um
+     - 12 um
      - Request pins and port registers
    * - Middle band
-     - 42 um
+     - 36 um
      - Hash units, both crossbars, configuration
    * - Channel mouths, in the middle band
      - 
@@ -338,7 +345,7 @@ Regions
      - 15 um
      - Clock and reset from the north, scan ports from the south
    * - East column
-     - 14 um
+     - 12 um
      - Grant port registers and pins
 
 Only the read, modify and write path and the hold buffers stay in the
@@ -475,7 +482,12 @@ operations per cycle at depth 4, and a deeper queue wins it back. The
 rule is therefore that ``QUEUE_DEPTH`` is at least 4 plus one for each
 register on the request crossbar's credit loop. Depths of 2 and 3 miss the
 target and are not allowed. The workload run measures the figure on the RTL
-(``FIGURE ops_per_cycle``).
+(``FIGURE ops_per_cycle``). Repeated with the RTL's default depth set to
+4, 6 and 8, the ``+test=workload`` run gave 2.83, 3.03 and 3.15 operations per
+cycle. The request crossbar has no register on
+its credit loop, so the rule allows any depth from 4, and ``QUEUE_DEPTH`` is
+set to 8: it is the only allowed depth with margin on the throughput target,
+and it comes nearest the cell estimate (34,664 cells at synthesis).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
