@@ -13,3 +13,5 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    interface
    integration
    design_review
+   model_check
+   verification
