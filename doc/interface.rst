@@ -73,7 +73,7 @@ Ports
      - south
      - Scan chain outputs, tied low in the RTL
 
-The module has one parameter, ``QUEUE_DEPTH`` (default 4, allowed 4 to 8),
+The module has one parameter, ``QUEUE_DEPTH`` (default 8, allowed 4 to 8),
 which changes throughput but nothing else that is defined here.
 
 A request is transferred on a rising edge of ``clk`` at which ``reqN_valid``
@@ -574,7 +574,7 @@ request that is due a reply gets it.
 
 Every accepted lock operation takes effect within the *settle time* of the
 edge that accepted it. The settle time is ``8 * QUEUE_DEPTH + 2`` cycles,
-which is 34 cycles at the default depth of 4 and 66 cycles at depth 8. It is
+which is 34 cycles at depth 4 and 66 cycles at the default depth of 8. It is
 the longest path through the pipeline when every bank in the request's way
 has a full queue and completes one operation every two cycles.
 

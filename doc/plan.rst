@@ -94,7 +94,7 @@ Units
      - 8
      - Wrapper around the ASAP7 integrated clock gate
 
-``QUEUE_DEPTH`` is the one parameter of ``olm_slice``. Its default is 4 and
+``QUEUE_DEPTH`` is the one parameter of ``olm_slice``. Its default is 8 and
 the allowed range is 4 to 8 (see `Throughput and queue depth`_).
 
 
