@@ -20,7 +20,7 @@
     "top": "olm_tb",
     "files": ["tb/olm_tb_pkg.sv", "tb/olm_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_counterexamples.txt"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -33,7 +33,8 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",
