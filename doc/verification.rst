@@ -51,16 +51,24 @@ reply must arrive within 200 cycles, which is the bench's own bound.
        the first cycle that ready returns
    * - ``+test=random +seed=1`` to ``3``
      - mixed random traffic with races between ports
+   * - ``+test=model_cases``
+     - the eight counterexamples of the protocol model check, replayed step by step
+       from their case file, with colliding addresses built by the inverse hash
 
-The eleven runs take about 16 s together in Verilator and also pass in the
-project's four-state simulator (``make sim-poppy-all``). Sign-off's run of
+The twelve runs take about 31 s together in sign-off's Verilator. The first eleven
+also pass in the project's four-state simulator (``make sim-poppy-all``). Sign-off's run of
 2026-12-20 on the frozen RTL measured 3.15 operations per cycle (goal at least 3.0)
 and 5 cycles from release to grant (limit 9).
 
-The eight counterexamples in Protocol model checks, section Counterexamples, have
-not been replayed step by step as bench cases yet. The ordering run covers the
-out-of-order allocation of finding 1 of the plan review, and the other findings
-are mapped to runs in the design review table.
+The eight counterexamples in Protocol model checks, section Counterexamples, are
+replayed by ``+test=model_cases``, which checks each expected reply and was seen to
+fail on a case file with one expected reply changed. The findings of the plan
+review are mapped to runs in the design review table.
+
+The ``grant_saturation`` run also holds both crossbars to strict rotation while
+every requester is busy: with all four ports sending to one bank, every four
+consecutive replies hold each port once, and with four banks replying to one
+grant port, every four consecutive replies come from four different banks.
 
 Coverage and mutants
 --------------------
@@ -80,9 +88,14 @@ in control logic. The mutants that survive, in this draw or in the second draw
        cycles with every queue and hash register empty, which covers the two
        cycles of an operation in flight. A seed write sent 0 to 3 cycles after the
        last request still did not expose it.
-   * - ``olm_req_xbar`` and ``olm_gnt_xbar``: round-robin conditions
-     - the order between ports and between banks is free, so a changed priority
-       shows at the ports only as a small change of fairness
+   * - ``olm_req_xbar``: the first search condition of the round robin stuck at 1
+     - the rotation check passes with it, because the change shows only when fewer
+       than four ports request; a pattern with two or three staggered ports is still
+       to be written
+   * - ``olm_gnt_xbar``: ``any_request[3]`` inverted as the update of grant port 3's
+       priority
+     - drawn only with ``--seed 2``, which has not been run since the rotation check
+       was added
    * - ``olm_sram_256x128``: ``!scan_en`` stuck at 1
      - every functional run holds ``scan_en`` low; the scan shift simulation runs
        the netlist in shift mode but does not watch the SRAM enables
