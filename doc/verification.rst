@@ -55,7 +55,8 @@ reply must arrive within 200 cycles, which is the bench's own bound.
      - the eight counterexamples of the protocol model check, replayed step by step
        from their case file, with colliding addresses built by the inverse hash
 
-The twelve runs take about 31 s together in sign-off's Verilator. The first eleven
+The twelve runs take 31 to 38 s together in sign-off's Verilator, depending on the
+load of the machine, against the bench budget of 40 s. The first eleven
 also pass in the project's four-state simulator (``make sim-poppy-all``). Sign-off's run of
 2026-12-20 on the frozen RTL measured 3.15 operations per cycle (goal at least 3.0)
 and 5 cycles from release to grant (limit 9).
@@ -73,32 +74,32 @@ grant port, every four consecutive replies come from four different banks.
 Coverage and mutants
 --------------------
 
-Sign-off measures 100% of the RTL's lines and 100% of its branches over the eleven
+Sign-off measures 100% of the RTL's lines and 100% of its branches over the twelve
 runs. Its mutant check caught 29 of 30 mutants drawn over all modules and 19 of 20
-in control logic. The mutants that survive, in this draw or in the second draw
-(``--seed 2``), are listed here, because each still needs a better test:
+in control logic in the first draw, and 30 of 30 and 19 of 20 in the second draw
+(``--seed 2``). The rotation checks of ``grant_saturation`` killed the grant
+crossbar's survivor of the second draw (``any_request[3]`` inverted as the update of
+grant port 3's priority). These remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``olm_bank``: ``in_flight`` stuck at 0 in ``idle``
+   * - ``olm_bank``: ``in_flight`` stuck at 0 in ``idle`` (first draw)
      - ``idle`` only gates the configuration drain, and the drain also waits four
        cycles with every queue and hash register empty, which covers the two
        cycles of an operation in flight. A seed write sent 0 to 3 cycles after the
-       last request still did not expose it.
-   * - ``olm_req_xbar``: the first search condition of the round robin stuck at 1
-     - the rotation check passes with it, because the change shows only when fewer
-       than four ports request; a pattern with two or three staggered ports is still
-       to be written
-   * - ``olm_gnt_xbar``: ``any_request[3]`` inverted as the update of grant port 3's
-       priority
-     - drawn only with ``--seed 2``, which has not been run since the rotation check
-       was added
-   * - ``olm_sram_256x128``: ``!scan_en`` stuck at 1
-     - every functional run holds ``scan_en`` low; the scan shift simulation runs
-       the netlist in shift mode but does not watch the SRAM enables
+       last request did not expose it.
+   * - ``olm_req_xbar``: the condition of the round robin's first search stuck at 1
+       (both draws)
+     - In the mutated netlist only the choice of the iteration for port 1 is forced,
+       while the ``found`` flag keeps its true value, so every later iteration that
+       finds a requester still overrides it. The choice therefore changes only when
+       no port requests the bank, and then nothing is enqueued. No test can see it;
+       the check's own proof did not finish on this design.
+   * - ``olm_sram_256x128``: ``!scan_en`` stuck at 1 (second draw)
+     - set aside by sign-off's rule for a RAM's idle pins in scan mode
 
 Project checks
 --------------
