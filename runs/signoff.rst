@@ -106,6 +106,25 @@ and the project's checks::
      - no
      - yes
 
+freeze-2: sign-off pass with the model cases
+--------------------------------------------
+
+``make signoff`` on commit 5a83fd4 added the twelfth bench run
+(``+test=model_cases``) and the arbiter rotation checks, with the layout of
+freeze-1 unchanged. The figures equal freeze-1's, and the record check now
+compares them with the committed ``runs/signoff.csv``::
+
+   PASS  bench        15 of 15 items passed, 829 s
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 30 (all): rtl/olm_bank.sv:303: g_bank[6].u_bank.in_flight stuck at 0 in '!in_flight', ...
+           note: survivor 107 (control): rtl/olm_req_xbar.sv:32: '!found && requests[p] && 2'(p) > last' stuck at 1 ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the project's own passed again (scan shift, four-state reset,
+clocks at SS and FF, M7 reservation, cell report, floorplan).
+
 Not judged or estimated
 -----------------------
 
