@@ -57,9 +57,10 @@ reply must arrive within 200 cycles, which is the bench's own bound.
 
 The twelve runs take 31 to 38 s together in sign-off's Verilator, depending on the
 load of the machine, against the bench budget of 40 s. The first eleven
-also pass in the project's four-state simulator (``make sim-poppy-all``). Sign-off's run of
-2026-12-20 on the frozen RTL measured 3.15 operations per cycle (goal at least 3.0)
-and 5 cycles from release to grant (limit 9).
+also pass in the project's four-state simulator, whose make targets are listed in
+the tools folder's README. The sign-off run freeze-2 on the frozen RTL measured 3.15
+operations per cycle (goal at least 3.0) and 5 cycles from release to grant
+(limit 9).
 
 The eight counterexamples in Protocol model checks, section Counterexamples, are
 replayed by ``+test=model_cases``, which checks each expected reply and was seen to
