@@ -125,6 +125,24 @@ compares them with the committed ``runs/signoff.csv``::
 Every check of the project's own passed again (scan shift, four-state reset,
 clocks at SS and FF, M7 reservation, cell report, floorplan).
 
+freeze-3: sign-off pass with the rotation checks
+------------------------------------------------
+
+``make signoff`` on commit e6f8acf ran the bench with the two- and three-port
+rotation checks and the settle-time wait, again on the layout of freeze-1. The
+twelve runs took 36.6 s together. The verdict, figures and survivors equal
+freeze-2's::
+
+   PASS  coverage     3 of 3 items passed, 643 s
+   PASS  bench        15 of 15 items passed, 844 s
+   PASS  gatesim      24 of 24 items passed, 1155 s
+   PASS  mutants      2 of 2 items passed, 1512 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the project's own passed again, and ``make signoff`` ended with
+``signoff: PASS``.
+
 Not judged or estimated
 -----------------------
 
