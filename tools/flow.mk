@@ -11,6 +11,15 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_WORK)/results/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/results/placed.v
 
+# Tie the absolute names that the stock flow needs to the synthesis targets, so
+# that a layout stage from a clean checkout, or after an RTL change, synthesizes first
+ifeq ($(FLOW_NETLIST),$(CURDIR)/$(BUILD)/synth/$(TOP).v)
+$(FLOW_NETLIST): $(BUILD)/synth/$(TOP).v
+	@test -s $@
+$(FLOW_SDC): $(BUILD)/synth/$(TOP).sdc
+	@test -s $@
+endif
+
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
