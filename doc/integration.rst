@@ -12,25 +12,38 @@ Dispatcher and engines
 ----------------------
 
 * Number the packets of each flow consecutively, modulo 4096.
+* Keep a count of unfinished packets for each flow.
 * Mark a packet FIRST when no earlier packet of its flow was unfinished at
-  its dispatch, and send the mark with the packet's ACQUIRE or PASS.
+  its dispatch (the count is zero), and send the mark with the packet's
+  ACQUIRE or PASS.
+* Mark a RELEASE LAST when its packet is the only unfinished packet of its
+  flow as the RELEASE is sent (the count is one). The slice then frees the
+  flow's entry at once, and a new flow that collides with it can allocate it
+  without waiting for the entry to age.
 * Send exactly one ACQUIRE or one PASS for each packet and lock, apart from
   the resends after RETRY, and a RELEASE from the thread that was granted.
 * Every request that is not FIRST must reach the slice within one epoch
   (65,536 cycles) of its packet's dispatch, and every resend of it within one
   epoch of the cycle in which the slice sets the RETRY on its grant port. The
   time the RETRY takes to reach the engine therefore counts against the
-  bound. A request that arrives later can find its flow's entry taken over by another
-  flow, and then gets RETRY for as long as it is sent.
+  bound. A request that arrives later can find its flow's entry taken over
+  by another flow, and then gets RETRY for as long as it is sent.
+* Every DONE must reach the dispatcher within one epoch of the cycle in which
+  the slice sets it on its grant port. When a packet is dispatched while a
+  DONE of its flow is still on its way, its request must reach the slice
+  within one epoch of that DONE's cycle, if that is earlier than its
+  dispatch. Otherwise the entry that the PASS left idle can be taken over
+  before the request arrives, and the flow has no FIRST packet left to
+  allocate it again.
 
-A packet is finished, for the FIRST mark of the packets after it, once its
-engine has sent RELEASE, or once its PASS has taken effect. A RELEASE can be
-counted at once because the entry stays held until it arrives. A PASS that
-succeeds gets no reply, so the engine must count it finished only when the
-settle time (*Liger-OLM interface*, section *Latency*) has passed since the
-edge that accepted it and no reply has come. If the next packet were marked FIRST while the PASS was
-still on its way, it could overtake the PASS and allocate the entry at its own
-sequence, and the PASS would then get LATE.
+A packet is finished, for the FIRST and LAST marks, once its engine has sent
+RELEASE, or once its PASS has been answered DONE. A RELEASE can be counted at
+once because the entry stays held until it arrives. A PASS must wait for its
+DONE, because a PASS that is still on its way can yet get RETRY. If the next
+packet were marked FIRST before the DONE, it could overtake the PASS and
+allocate the entry at its own sequence, and the PASS would then get LATE.
+Never mark a PASS LAST, since the slice ignores the mark there. A flow that
+ends with a PASS leaves its entry idle, and the entry ages as before.
 
 Replies leave on the grant port of the thread they name, which for a grant
 after a RELEASE or PASS is the waiter's, not the releaser's. The grant ports
@@ -45,6 +58,8 @@ presented.
      - What the engine does
    * - GRANT
      - Works on the flow state, then sends RELEASE with the granted sequence.
+   * - DONE
+     - Counts the packet finished for this lock.
    * - RETRY
      - Sends the same request again after a back-off, with the same FIRST
        mark, sequence and thread. RETRY lasts while the packet's FIRST
@@ -71,8 +86,9 @@ gives no reply for anything that was in it. The engines must drop or
 re-dispatch every packet in flight, including one whose request was taken on
 the first edge that samples ``rst_n`` low. A re-dispatched packet is a new
 dispatch for the FIRST rule. The request ports stay not ready during reset
-and while the table is initialised. ``rst_n`` is sampled on ``clk``, so the
-chip must deliver it synchronous to that clock.
+and while the table is initialised, even after a reset pulse of a single
+cycle. ``rst_n`` is sampled on ``clk``, so the chip must deliver it
+synchronous to that clock.
 
 
 Configuration
@@ -82,8 +98,11 @@ Configuration goes in on request port 0 and every reply to it comes out on
 grant port 0. Change the seed or the bank enables only while no packet is in
 flight. The slice refuses the write with ERROR while any lock is live, but it
 cannot see a packet whose request has not arrived yet, and such a request
-would find its flow's entry cleared. The error counters can be read and
-written at any time.
+would find its flow's entry cleared. After a parity error, stop the traffic
+and write SEED_HI (the seed may keep its value) to clear the poisoned entries.
+The slice does not check the live count of a bank that holds a poisoned
+entry, so it accepts that write even though the poisoned entry was live. The
+error counters can be read and written at any time.
 
 
 Physical integration

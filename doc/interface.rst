@@ -101,7 +101,11 @@ Request word
      - FIRST
      - No earlier packet of the flow was unfinished at this packet's
        dispatch. Used only by ACQUIRE and PASS.
-   * - [59:51]
+   * - [59]
+     - LAST
+     - The packet is the only unfinished packet of its flow as its RELEASE
+       is sent. Used only by RELEASE.
+   * - [58:51]
      - reserved
      - Ignored
    * - [50:44]
@@ -192,6 +196,9 @@ the register data in [15:0].
    * - 4
      - CONFIG
      - A configuration request completed
+   * - 5
+     - DONE
+     - The PASS has taken effect
 
 A lock reply leaves on grant port ``thread[6:5]`` of the reply word, so port
 ``p`` serves threads ``32p`` to ``32p+31``. The thread is the requester's,
@@ -199,10 +206,14 @@ except for a GRANT produced by a RELEASE or a PASS, which carries the
 waiter's thread and sequence. Every reply to a configuration request, CONFIG
 or ERROR, leaves on grant port 0 whatever its thread.
 
-Every lock operation gives at most one reply. An ACQUIRE that waits in a slot
-gets its GRANT later, from the operation that advances ``ns`` to it. A PASS
-that is accepted into the window, or that advances ``ns``, gets no reply of
-its own. A RELEASE gets no reply unless it is refused.
+An ACQUIRE gets exactly one reply. It is GRANT, RETRY, LATE or ERROR at once,
+or, if it waits in a slot, a GRANT later from the operation that advances
+``ns`` to it. A PASS also gets exactly one reply of its own: DONE once it has
+taken effect, or RETRY, LATE or ERROR. A RELEASE gets no reply unless it is
+refused. An operation therefore gives at most two replies, and two only when a
+PASS advances ``ns`` onto a waiter. The bank then sends the waiter's GRANT
+first and the passer's DONE one cycle later. Replies of one bank keep the
+order of its operations.
 
 
 Hash
@@ -379,12 +390,16 @@ operation's index and applies the first of these rules that matches.
      - Slot set to WAIT with the thread, no reply
    * - PASS
      - ``d`` = 0, not held
-     - Advance from ``ns+1``, no reply to the passer
+     - Advance from ``ns+1``, DONE to the passer
    * - PASS
      - ``1 <= d <= 8``, slot ``sequence[2:0]`` EMPTY
-     - Slot set to PASSED, no reply
+     - Slot set to PASSED, DONE to the passer
    * - RELEASE
-     - held, owner = thread and sequence = ``ns``
+     - held, owner = thread, sequence = ``ns``, LAST, and all eight slots
+       EMPTY
+     - Free the entry: write it invalid (all zero, good parity), no reply
+   * - RELEASE
+     - held, owner = thread and sequence = ``ns``, otherwise
      - Clear held, advance from ``ns+1``
    * - ACQUIRE or PASS
      - ``d`` = 0 and held, or ``1 <= d <= 8`` and the slot not EMPTY
@@ -414,6 +429,15 @@ to the late counter, and every ERROR except rule 1 to the protocol counter.
 The stamp is set to the current epoch on allocation and whenever a
 successful change leaves the entry idle. A successful change moves the live
 count by ``live(new) - live(old)``, and nothing else moves it.
+
+A freed entry can be allocated at once by the next FIRST request that misses
+on it, which is how a full table takes new flows. An entry that is left idle
+instead, by a RELEASE without LAST or by a PASS, can only be taken over once
+it has aged. LAST is read only on RELEASE, and only with all eight slots
+EMPTY. A slot in use means that a later packet of the flow has already
+arrived, so its entry must stay. A PASS never frees an entry, because its
+packet stays unfinished until the DONE arrives, and a later packet dispatched
+in the meantime is not FIRST and must still find the entry.
 
 
 Configuration registers
@@ -482,12 +506,13 @@ in these steps:
 2. The slice drains. Every lock request accepted before ready fell takes
    effect under the old configuration and gets its reply, unless it is
    held on port 0 behind a second configuration request (see below).
-3. The write is refused if any bank's live count is not zero, or, for
-   BANK_ENABLE, if the mask is zero. A refused write replies ERROR, adds one
-   to the protocol counter and changes nothing.
+3. The write is refused if a bank that holds no poisoned entry has a live
+   count above zero, or, for BANK_ENABLE, if the mask is zero. A refused
+   write replies ERROR, adds one to the protocol counter and changes nothing.
 4. Otherwise the new value takes effect and every enabled bank writes its 256
-   entries to zero. A disabled bank is not cleared and plays no part in the
-   end of the clear. CONFIG is sent when the clear ends.
+   entries to zero, and sets its live count to zero and clears its poisoned
+   flag. A disabled bank is not cleared and plays no part in the end of the
+   clear. CONFIG is sent when the clear ends.
 5. Ready returns.
 
 While a configuration request is in progress, port 0 takes no other
@@ -499,8 +524,15 @@ those in the hash registers, bank queues, bank pipelines and grant FIFOs. It
 never waits for a configuration request, so the write completes, and the
 requests held behind it take effect after the write.
 
-Because a poisoned entry that was live keeps its bank's live count above
-zero, seed and enable writes are refused from then until the next reset.
+Each bank keeps a poisoned flag, set when a parity error writes a poisoned
+entry back and cleared by reset and by that bank's clear. A poisoned entry
+that was live keeps its bank's live count above zero for good, and the count
+cannot be corrected, because the flipped bit may have been the held bit or
+part of a slot. The check therefore skips every bank with the flag set, and a
+seed or enable write is the way to clear poisoned entries without a reset.
+Note that the check then cannot see a real live entry in such a bank, so the
+rule that software writes these registers only with no packet in flight
+matters most there.
 
 
 Counters
@@ -535,14 +567,17 @@ Reset
 -----
 
 ``rst_n`` is sampled on the rising edge of ``clk`` by one register, and the
-logic is reset on every edge at which that register is low. Hold ``rst_n``
-low for at least two rising edges, which also sets that register at
-power-up. The slice has one clock domain and one reset, so a reset of the
-slice alone does the following.
+logic is reset on every edge at which that register is low. At power-up, hold
+``rst_n`` low for at least two rising edges. During operation a single edge
+with ``rst_n`` low is a complete reset. The slice has one clock domain and one
+reset, so a reset of the slice alone does the following.
 
 * Ready falls on the first edge that samples ``rst_n`` low. A request
   transferred on that edge, while ready was still high, is dropped without a
-  reply and without counting.
+  reply and without counting. Each ready register is cleared both by
+  ``rst_n`` and by the reset register, so after a one-edge pulse ready stays
+  low on the next edge too, and from then on the logic behind it holds it low
+  until the table is cleared.
 * No reply is given for anything that was in the slice. A reply may still be
   set on the first edge that samples ``rst_n`` low, for an operation that
   completed before the reset, and from the next edge on ``gnt_valid`` stays
@@ -565,18 +600,21 @@ Latency
 An operation that meets no other request for its bank or its grant port is
 accepted at E0 and its reply is set at E5 (*Liger-OLM design*, section
 *Pipeline*). This holds for a reply to the requester and for the GRANT that a
-RELEASE or PASS produces for a waiter. The release-to-grant figure is 5 or 6
-cycles, from the edge that accepts the RELEASE to the edge that sets
+RELEASE or PASS produces for a waiter. The DONE that answers a PASS is set
+one cycle later, at E6, whether or not the PASS also granted a waiter, so a
+waiter's GRANT from a PASS leaves one cycle before the passer's DONE. The
+release-to-grant figure is 5 or
+6 cycles, from the edge that accepts the RELEASE to the edge that sets
 ``gnt_valid`` for the next waiter. A configuration read and the writes that
-reply at once take a few cycles. Under load no reply latency is specified beyond
-round-robin fairness at each bank and each grant port, and every accepted
-request that is due a reply gets it.
+reply at once take a few cycles. Under load no reply latency is specified
+beyond round-robin fairness at each bank and each grant port, and every
+accepted request that is due a reply gets it.
 
-Every accepted lock operation takes effect within the *settle time* of the
-edge that accepted it. The settle time is ``8 * QUEUE_DEPTH + 2`` cycles,
-which is 34 cycles at depth 4 and 66 cycles at the default depth of 8. It is
-the longest path through the pipeline when every bank in the request's way
-has a full queue and completes one operation every two cycles.
+When every grant port takes each reply as it comes, an accepted lock
+operation takes effect within ``8 * QUEUE_DEPTH + 2`` cycles of the edge that
+accepted it (66 cycles at the default depth of 8). That is the longest path
+through the pipeline when every bank in the request's way has a full queue
+and completes one operation every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -602,13 +640,10 @@ has a full queue and completes one operation every two cycles.
 
 A request waiting at the crossbar gets a queue slot within four freed slots,
 because the arbiter is round robin over four ports, and ``2 * QUEUE_DEPTH``
-cycles cover that at every allowed depth. A seed or enable write can hold a
-lock request on port 0 for longer (see `Configuration registers`_), but only
-while the engines must have no packet in flight anyway.
-
-The slice is *quiet* when it has accepted no request and sent no reply for
-the settle time, and no configuration write is waiting for its reply. By then
-every accepted operation has taken effect and every event has been counted.
+cycles cover that at every allowed depth. The bound does not hold when
+replies queue for a grant port, because a bank issues no read while its grant
+FIFO lacks room for two replies. Nothing in the engines' rules depends on
+it. A PASS is confirmed by its DONE, and a RELEASE needs no confirmation.
 
 
 Ordering
@@ -618,7 +653,11 @@ Each operation takes effect on its entry atomically. The operations on one
 entry take effect in a single order that keeps each request port's own
 arrival order. Between ports that order is free, except that an operation
 takes effect before every operation that is accepted after its reply was
-sent, and before every operation accepted after the slice was quiet. A
+sent, and before every operation accepted after the slice was quiet. The
+slice is *quiet* when it has accepted no request and sent no reply for
+``8 * QUEUE_DEPTH + 2`` cycles and no configuration write is waiting for its
+reply. No reply can then be waiting for a grant port, so the bound in
+`Latency`_ holds and every accepted operation has taken effect. A
 reference model can therefore accept any outcome that some such order
 produces. The cases where requests can meet follow.
 
@@ -640,11 +679,26 @@ FIRST and non-FIRST misses
    ``ns`` = 100 and is granted, and 101 sent again waits in its slot while
    100 holds the lock.
 
+PASS before the FIRST request
+   A PASS that is not FIRST and misses gets RETRY like any other request,
+   and its engine learns from the reply whether to send it again. For
+   example, after reset packet 2's PASS gets RETRY ahead of packet 1's FIRST
+   ACQUIRE. Sent again after packet 1 is granted, it gets DONE and its slot
+   is PASSED, so packet 1's RELEASE advances ``ns`` to 3.
+
+FIRST request before a RELEASE with LAST
+   The next packet of a flow is FIRST once the RELEASE with LAST has been
+   sent, and its request can overtake that RELEASE. It then hits the entry
+   and waits in its slot, and the RELEASE finds a slot in use, so it does not
+   free the entry and grants the waiter instead. If the RELEASE goes first,
+   it frees the entry and the FIRST request allocates it again.
+
 Collisions
    Flows whose addresses share a bank and an index share one entry. The
    first FIRST request to arrive while the entry is invalid allocates it,
    and every request of another flow gets RETRY (or ERROR for a RELEASE)
-   until the entry has been idle long enough for a take-over.
+   until the entry is freed by a RELEASE with LAST or has been idle long
+   enough for a take-over.
 
 Window full
    An ACQUIRE or PASS more than eight sequences ahead of ``ns`` gets RETRY

@@ -44,6 +44,16 @@ exact as long as every request that is not FIRST reaches the slice within one
 epoch, counted from its packet's dispatch and again from each RETRY it gets
 (*Liger-OLM integration notes*, section *Dispatcher and engines*).
 
+An entry that is merely idle can be taken over only after an epoch, so a full
+table would take at most 2,048 new flows an epoch, one every 32 cycles, while
+uniformly hashed traffic at three operations a cycle can bring new flows
+faster than one a cycle. The dispatcher therefore also marks a RELEASE LAST
+when its packet is the flow's only unfinished packet. Such a RELEASE frees the
+entry at once if no later packet of the flow has taken a slot, and the aging
+rule remains for entries left idle otherwise. Every PASS is answered DONE once
+it has taken effect, so an engine knows when its passing packet is finished
+and never has to guess whether a RETRY may still come.
+
 A parity error on an entry leaves it poisoned, and every later request on
 that entry gets ERROR, so a lost holder or waiter can never be overtaken.
 
@@ -73,8 +83,8 @@ Units
    * - ``olm_bank``
      - 8
      - Request queue of ``QUEUE_DEPTH`` entries, SRAM read and write slots,
-       forwarding, grant FIFO of two replies, table initialisation, live-entry
-       count, clock gate
+       forwarding, grant FIFO of four replies, table initialisation, live-entry
+       count, poisoned flag, clock gate
    * - ``olm_modify``
      - 8
      - Combinational lock operation: parity check, tag compare, window-slot
@@ -128,7 +138,12 @@ Each bank has one single-port SRAM and uses it in alternating read and write
 slots, set by a phase flop that toggles on every cycle in which the bank's
 clock runs. A bank therefore completes one operation every two cycles. A read
 is issued on a read slot when the queue holds a request, the bank is not
-initialising and its grant FIFO has room for one more reply. The SRAM read
+initialising and its grant FIFO has room for two more replies, counting a
+second reply of the operation before it that is still to come. A PASS that
+grants a waiter gives two replies. The GRANT enters the FIFO with the result,
+and every DONE enters it one cycle later from the operation register, so the
+reply choice on the modify path and the release-to-grant time are unchanged. The
+SRAM read
 data goes straight into ``olm_modify``, whose result is registered at the
 next edge.
 

@@ -7,15 +7,17 @@
 const
   INDICES : 3;
   QUEUE_DEPTH : 4;
-  FIFO_DEPTH : 2;
+  FIFO_DEPTH : 4;
   VALUES : 4;
 
 -- Rule switches
--- The checked design uses true for all three. The fault runs change one.
+-- The checked design uses the values below. The fault runs change one.
 const
   FORWARDING : true;
   WRITE_WITHOUT_NEXT : true;
   CLEAR_DROPS_RESULT : true;
+  READ_ROOM : 2;
+  ROOM_COUNTS_DONE : true;
 
 type
   Index : 0..INDICES-1;
@@ -33,13 +35,26 @@ var
   result_index : Index;
   result_value : Value;
   write_pending : boolean;
+  done_due : boolean;
   fifo_count : FifoCount;
   sram : array [Index] of Value;
   memory : array [Index] of Value;
 
+-- Room for the replies of a new read
+function FifoHasRoom() : boolean;
+var
+  due : 0..1;
+begin
+  due := 0;
+  if done_due & ROOM_COUNTS_DONE then
+    due := 1;
+  endif;
+  return fifo_count + due + READ_ROOM <= FIFO_DEPTH;
+end;
+
 function BankIdle() : boolean;
 begin
-  return queue_count = 0 & !read_valid & !write_pending & fifo_count = 0;
+  return queue_count = 0 & !read_valid & !write_pending & !done_due & fifo_count = 0;
 end;
 
 startstate "reset"
@@ -53,6 +68,7 @@ begin
   undefine result_index;
   undefine result_value;
   write_pending := false;
+  done_due := false;
   fifo_count := 0;
   for i : Index do
     sram[i] := 0;
@@ -63,15 +79,19 @@ end;
 -- One enabled clock edge
 -- Every value on the right is the register before the edge. An edge happens
 -- only while the clock gate enable is high, so the phase flop stops with it.
-procedure Edge(arrive : boolean; arrival : Index; pop : boolean);
+-- The operation modified on this edge replies at once or not (reply), and
+-- may push a DONE on the next edge (done).
+procedure Edge(arrive : boolean; arrival : Index; pop : boolean; reply : boolean; done : boolean);
 var
   data : Value;
   old_valid : boolean;
   old_index : Index;
   old_value : Value;
   old_pending : boolean;
-  next_count : 0..FIFO_DEPTH+1;
+  next_count : 0..FIFO_DEPTH+2;
+  room : boolean;
 begin
+  room := FifoHasRoom();
   old_valid := result_valid;
   old_pending := write_pending;
   if old_valid then
@@ -84,6 +104,14 @@ begin
   next_count := fifo_count;
   if pop then
     next_count := next_count - 1;
+  endif;
+
+  -- Push the DONE of the previous operation
+  if done_due then
+    assert !read_valid "DONE push on a result edge";
+    next_count := next_count + 1;
+    assert next_count <= FIFO_DEPTH "grant FIFO overflow";
+    done_due := false;
   endif;
 
   -- Modify the word read on the last edge
@@ -100,8 +128,11 @@ begin
     result_index := read_index;
     result_value := (data + 1) % VALUES;
     write_pending := true;
-    next_count := next_count + 1;
-    assert next_count <= FIFO_DEPTH "grant FIFO overflow";
+    if reply then
+      next_count := next_count + 1;
+      assert next_count <= FIFO_DEPTH "grant FIFO overflow";
+    endif;
+    done_due := done;
   endif;
 
   -- Write slot
@@ -113,7 +144,7 @@ begin
   endif;
 
   -- Read slot
-  if read_slot & queue_count > 0 & fifo_count < FIFO_DEPTH then
+  if read_slot & queue_count > 0 & room then
     read_valid := true;
     read_index := queue[0];
     for k : 0..QUEUE_DEPTH-2 do
@@ -140,22 +171,30 @@ begin
   read_slot := !read_slot;
 end;
 
-ruleset index : Index; pop : boolean do
+-- Reply choices
+-- They matter only on an edge that modifies, so elsewhere one choice stands
+-- for all.
+function Chosen(reply : boolean; done : boolean) : boolean;
+begin
+  return read_valid | (!reply & !done);
+end;
+
+ruleset index : Index; pop : boolean; reply : boolean; done : boolean do
   rule "edge with request"
-    queue_count < QUEUE_DEPTH & (!pop | fifo_count > 0)
+    queue_count < QUEUE_DEPTH & (!pop | fifo_count > 0) & Chosen(reply, done)
   ==>
   begin
-    Edge(true, index, pop);
+    Edge(true, index, pop, reply, done);
   end;
 end;
 
-ruleset pop : boolean do
+ruleset pop : boolean; reply : boolean; done : boolean do
   rule "edge"
-    (queue_count > 0 | read_valid | write_pending | fifo_count > 0)
-    & (!pop | fifo_count > 0)
+    (queue_count > 0 | read_valid | write_pending | done_due | fifo_count > 0)
+    & (!pop | fifo_count > 0) & Chosen(reply, done)
   ==>
   begin
-    Edge(false, 0, pop);
+    Edge(false, 0, pop, reply, done);
   end;
 end;
 
@@ -188,3 +227,6 @@ invariant "no SRAM write is left without a result"
 -- Deadlock
 liveness "bank drains"
   BankIdle();
+
+-- Reply traffic
+cover "grant FIFO full" fifo_count = FIFO_DEPTH;

@@ -13,12 +13,16 @@ const
   FLOW_B_SEQ : 3;
 
 -- Rule switches
--- The checked design uses 2, true, false and true. The fault runs change one.
+-- The checked design uses the values below. The fault runs change one.
 const
   TAKEOVER_AGE : 2;
   ALLOCATE_NEEDS_FIRST : true;
   PASS_FINISHED_AT_SEND : false;
   BOUND_FROM_RETRY : true;
+  BOUND_FROM_DONE : true;
+  FREE_NEEDS_EMPTY_WINDOW : true;
+  LAST_COUNTS_EARLIER : true;
+  LAST_FREES_ON_PASS : false;
 
 type
   Packet : 0..3;
@@ -28,14 +32,15 @@ type
   Epoch : 0..3;
   Slot : 0..WINDOW-1;
   Opcode : enum { ACQUIRE, RELEASE, PASS };
-  Kind : enum { KIND_GRANT, KIND_RETRY, KIND_LATE, KIND_ERROR };
-  Phase : enum { IDLE, REQUESTING, HOLDING, RELEASING, DONE };
+  Kind : enum { KIND_GRANT, KIND_RETRY, KIND_LATE, KIND_ERROR, KIND_DONE };
+  Phase : enum { IDLE, REQUESTING, HOLDING, RELEASING, FINISHED };
   SlotState : enum { EMPTY, WAIT, PASSED };
 
   Request : record
     valid : boolean;
     opcode : Opcode;
     first : boolean;
+    last : boolean;
   end;
 
   Reply : record
@@ -99,14 +104,42 @@ begin
   return s % WINDOW;
 end;
 
+-- Finished as the dispatcher counts it
 function Finished(p : Packet) : boolean;
 begin
-  return phase[p] = RELEASING | phase[p] = DONE;
+  if phase[p] = REQUESTING & PASS_FINISHED_AT_SEND then
+    return chosen[p] = PASS;
+  endif;
+  return phase[p] = RELEASING | phase[p] = FINISHED;
+end;
+
+-- Only unfinished packet of its flow
+-- The faulty dispatcher of LAST_COUNTS_EARLIER looks only at later packets.
+function OnlyUnfinished(p : Packet) : boolean;
+begin
+  for j : Packet do
+    if j != p & FlowOf(j) = FlowOf(p) & phase[j] != IDLE & !Finished(j)
+       & (j > p | LAST_COUNTS_EARLIER) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+function WindowEmpty() : boolean;
+begin
+  return forall s : Slot do entry.window[s].state = EMPTY end;
+end;
+
+-- Some packet of the flow has completed
+function FlowStarted(f : Flow) : boolean;
+begin
+  return exists j : Packet do FlowOf(j) = f & complete[j] end;
 end;
 
 function EntryIdle() : boolean;
 begin
-  return entry.valid & !entry.held & (forall s : Slot do entry.window[s].state = EMPTY end);
+  return entry.valid & !entry.held & WindowEmpty();
 end;
 
 function Age() : Epoch;
@@ -114,9 +147,17 @@ begin
   return (epoch + 4 - entry.stamp) % 4;
 end;
 
--- Non-FIRST request not yet at the slice
+function DonePending(p : Packet) : boolean;
+begin
+  return phase[p] = REQUESTING & replies[p].valid & replies[p].kind = KIND_DONE;
+end;
+
+-- Non-FIRST request not yet at the slice, or DONE not yet counted
 function BoundPending(p : Packet) : boolean;
 begin
+  if DonePending(p) then
+    return true;
+  endif;
   return phase[p] = REQUESTING & !marked[p]
          & ((network[p].valid & network[p].opcode != RELEASE)
             | (replies[p].valid & replies[p].kind = KIND_RETRY));
@@ -141,6 +182,13 @@ begin
   Answer(p, KIND_RETRY);
 end;
 
+-- DONE starts the bound of its flow's next packets
+procedure Done(p : Packet);
+begin
+  bound_epoch[p] := epoch;
+  Answer(p, KIND_DONE);
+end;
+
 procedure Grant(p : Packet);
 begin
   for j : Packet do
@@ -160,6 +208,13 @@ begin
   else
     undefine entry.stamp;
   endif;
+end;
+
+-- Free the entry
+procedure Free();
+begin
+  undefine entry;
+  entry.valid := false;
 end;
 
 -- Mark a skipped pass complete
@@ -203,7 +258,7 @@ begin
 end;
 
 -- Hit with distance d
-procedure Hit(p : Packet; op : Opcode);
+procedure Hit(p : Packet; op : Opcode; last : boolean);
 var
   d : Distance;
   s : Slot;
@@ -213,9 +268,15 @@ begin
   if op = RELEASE then
     if entry.held & entry.owner = p & d = 0 then
       complete[p] := true;
-      phase[p] := DONE;
-      Advance((entry.ns + 1) % SEQ_SPACE);
-      Restamp();
+      phase[p] := FINISHED;
+      if last & (WindowEmpty() | !FREE_NEEDS_EMPTY_WINDOW) then
+        cover "RELEASE with LAST frees the entry" true;
+        Free();
+      else
+        cover "RELEASE with LAST finds a slot in use" last;
+        Advance((entry.ns + 1) % SEQ_SPACE);
+        Restamp();
+      endif;
     else
       Answer(p, KIND_ERROR);
     endif;
@@ -229,9 +290,14 @@ begin
       Grant(p);
     else
       complete[p] := true;
-      phase[p] := DONE;
-      Advance((entry.ns + 1) % SEQ_SPACE);
-      Restamp();
+      if LAST_FREES_ON_PASS & last & WindowEmpty() then
+        Free();
+      else
+        Advance((entry.ns + 1) % SEQ_SPACE);
+        cover "PASS grants a waiter" entry.held;
+        Restamp();
+      endif;
+      Done(p);
     endif;
   elsif d <= WINDOW then
     if entry.window[s].state != EMPTY then
@@ -242,8 +308,8 @@ begin
       Restamp();
     else
       entry.window[s].state := PASSED;
-      phase[p] := DONE;
       Restamp();
+      Done(p);
     endif;
   elsif d < LATE_DISTANCE then
     Retry(p);
@@ -253,7 +319,7 @@ begin
 end;
 
 -- Slice operation
-procedure Operate(p : Packet; op : Opcode; first : boolean);
+procedure Operate(p : Packet; op : Opcode; first : boolean; last : boolean);
 var
   miss : boolean;
 begin
@@ -262,11 +328,16 @@ begin
     miss := entry.tag != FlowOf(p);
   endif;
   if !miss then
-    Hit(p, op);
+    Hit(p, op, last);
   elsif op = RELEASE then
     Answer(p, KIND_ERROR);
   elsif (first | !ALLOCATE_NEEDS_FIRST)
         & (!entry.valid | (EntryIdle() & Age() >= TAKEOVER_AGE)) then
+    cover "flow B allocates an entry freed by flow A"
+      FlowOf(p) = FLOW_B & !entry.valid & FlowStarted(FLOW_A);
+    cover "flow A allocates its freed entry again"
+      FlowOf(p) = FLOW_A & !entry.valid & FlowStarted(FLOW_A);
+    cover "an idle entry is taken over" entry.valid;
     undefine entry;
     entry.valid := true;
     entry.tag := FlowOf(p);
@@ -275,7 +346,7 @@ begin
     for s : Slot do
       entry.window[s].state := EMPTY;
     end;
-    Hit(p, op);
+    Hit(p, op, last);
   else
     Retry(p);
   endif;
@@ -318,16 +389,21 @@ ruleset p : Packet; acquire : boolean do
     else
       chosen[p] := PASS;
     endif;
+    -- Take the oldest reference of a DONE still on its way
     if !marked[p] then
       bound_epoch[p] := epoch;
+      for j : Packet do
+        if j < p & FlowOf(j) = FlowOf(p) & DonePending(j) & BOUND_FROM_DONE
+           & bound_epoch[j] != epoch then
+          bound_epoch[p] := bound_epoch[j];
+        endif;
+      end;
     endif;
     network[p].valid := true;
     network[p].opcode := chosen[p];
     network[p].first := marked[p];
+    network[p].last := marked[p] & !acquire;
     phase[p] := REQUESTING;
-    if PASS_FINISHED_AT_SEND & !acquire then
-      phase[p] := DONE;
-    endif;
   end;
 end;
 
@@ -339,15 +415,17 @@ ruleset p : Packet do
   var
     op : Opcode;
     first : boolean;
+    last : boolean;
   begin
     op := network[p].opcode;
     first := false;
+    last := network[p].last;
     if op != RELEASE then
       first := network[p].first;
     endif;
     undefine network[p];
     network[p].valid := false;
-    Operate(p, op, first);
+    Operate(p, op, first, last);
   end;
 end;
 
@@ -368,11 +446,18 @@ ruleset p : Packet do
       else
         error "unexpected GRANT";
       endif;
+    elsif k = KIND_DONE then
+      if phase[p] = REQUESTING & chosen[p] = PASS then
+        phase[p] := FINISHED;
+      else
+        error "unexpected DONE";
+      endif;
     elsif k = KIND_RETRY then
       if phase[p] = REQUESTING & !network[p].valid then
         network[p].valid := true;
         network[p].opcode := chosen[p];
         network[p].first := marked[p];
+        network[p].last := marked[p] & chosen[p] = PASS;
       else
         error "unexpected RETRY";
       endif;
@@ -391,14 +476,15 @@ ruleset p : Packet do
   begin
     network[p].valid := true;
     network[p].opcode := RELEASE;
+    network[p].last := OnlyUnfinished(p);
     phase[p] := RELEASING;
   end;
 end;
 
 -- Epoch clock
--- A tick is allowed only while every pending non-FIRST request is still within
--- one epoch of its reference, which models the integration bound as an
--- assumption on the engines.
+-- A tick is allowed only while every pending non-FIRST request and every DONE
+-- not yet taken is still within one epoch of its reference, which models the
+-- integration bounds as an assumption on the engines.
 rule "epoch tick"
   forall p : Packet do !BoundPending(p) | bound_epoch[p] = epoch end
 ==>
@@ -448,13 +534,24 @@ invariant "passed slots belong to passers"
   forall s : Slot do
     entry.valid & entry.window[s].state = PASSED
     -> exists p : Packet do
-         FlowOf(p) = entry.tag & chosen[p] = PASS & phase[p] = DONE & !complete[p]
+         FlowOf(p) = entry.tag & chosen[p] = PASS & !complete[p]
+         & (phase[p] = FINISHED | (replies[p].valid & replies[p].kind = KIND_DONE))
          & SlotOf(SeqOf(p)) = s
          & DistanceOf(SeqOf(p), entry.ns) >= 1
          & DistanceOf(SeqOf(p), entry.ns) <= WINDOW
        end
   end;
 
+-- Every request is on its way, answered or in a slot
+invariant "no request is lost"
+  forall p : Packet do
+    phase[p] = REQUESTING
+    -> (network[p].valid | replies[p].valid
+        | (chosen[p] = ACQUIRE & entry.valid & entry.tag = FlowOf(p)
+           & entry.window[SlotOf(SeqOf(p))].state = WAIT
+           & entry.window[SlotOf(SeqOf(p))].thread = p))
+  end;
+
 -- Deadlock
 liveness "every packet finishes"
-  forall p : Packet do phase[p] = DONE end;
+  forall p : Packet do phase[p] = FINISHED end;

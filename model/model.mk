@@ -10,7 +10,9 @@ MODEL_PASS := lock_protocol lock_narrow_window bank_pipeline
 
 # Planted faults and the message each must print
 MODEL_FAULTS := lock_any_first lock_young_takeover lock_dispatch_bound lock_pass_at_send \
-	bank_no_forwarding bank_write_waits bank_clear_keeps_result
+	lock_done_bound lock_free_busy_window lock_last_ignores_earlier lock_last_on_pass \
+	bank_no_forwarding bank_write_waits bank_clear_keeps_result bank_room_for_one \
+	bank_room_ignores_done
 
 # Configuration source edits
 # Each edit changes one constant. An edit that no longer matches leaves the
@@ -32,10 +34,16 @@ $(eval $(call model_config,lock_any_first,lock_protocol,s/^  ALLOCATE_NEEDS_FIRS
 $(eval $(call model_config,lock_young_takeover,lock_protocol,s/^  TAKEOVER_AGE : 2;/  TAKEOVER_AGE : 1;/,liveness property "every packet finishes" violated))
 $(eval $(call model_config,lock_dispatch_bound,lock_protocol,s/^  BOUND_FROM_RETRY : true;/  BOUND_FROM_RETRY : false;/,liveness property "every packet finishes" violated))
 $(eval $(call model_config,lock_pass_at_send,lock_protocol,s/^  PASS_FINISHED_AT_SEND : false;/  PASS_FINISHED_AT_SEND : true;/,invariant "ns follows completed packets" failed))
+$(eval $(call model_config,lock_done_bound,lock_protocol,s/^  BOUND_FROM_DONE : true;/  BOUND_FROM_DONE : false;/,liveness property "every packet finishes" violated))
+$(eval $(call model_config,lock_free_busy_window,lock_protocol,s/^  FREE_NEEDS_EMPTY_WINDOW : true;/  FREE_NEEDS_EMPTY_WINDOW : false;/,invariant "no request is lost" failed))
+$(eval $(call model_config,lock_last_ignores_earlier,lock_protocol,s/^  LAST_COUNTS_EARLIER : true;/  LAST_COUNTS_EARLIER : false;/,liveness property "every packet finishes" violated))
+$(eval $(call model_config,lock_last_on_pass,lock_protocol,s/^  LAST_FREES_ON_PASS : false;/  LAST_FREES_ON_PASS : true;/,liveness property "every packet finishes" violated))
 $(eval $(call model_config,bank_pipeline,bank_pipeline,,))
 $(eval $(call model_config,bank_no_forwarding,bank_pipeline,s/^  FORWARDING : true;/  FORWARDING : false;/,operation read a stale entry))
 $(eval $(call model_config,bank_write_waits,bank_pipeline,s/^  WRITE_WITHOUT_NEXT : true;/  WRITE_WITHOUT_NEXT : false;/,liveness property "bank drains" violated))
 $(eval $(call model_config,bank_clear_keeps_result,bank_pipeline,s/^  CLEAR_DROPS_RESULT : true;/  CLEAR_DROPS_RESULT : false;/,operation read a stale entry))
+$(eval $(call model_config,bank_room_for_one,bank_pipeline,s/^  READ_ROOM : 2;/  READ_ROOM : 1;/,grant FIFO overflow))
+$(eval $(call model_config,bank_room_ignores_done,bank_pipeline,s/^  ROOM_COUNTS_DONE : true;/  ROOM_COUNTS_DONE : false;/,grant FIFO overflow))
 
 # Generate and compile
 # Fault runs use one thread so that each prints the same trace every time.
