@@ -55,6 +55,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)m7_reservation.tcl
 # Placement. The density target also bounds the bank channels, since a density cap
 # of their own left them empty.
 export PLACE_DENSITY = 0.55
+
+# Slew and load margins in percent for every repair. The scan-enable tree that
+# repair builds at placement ended 5% over the slew limit at sign-off's SS corner.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 
 # Clock tree. Timing is repaired after the SDC is read again behind the tree.
