@@ -15,8 +15,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Reserved request bits
 [[allow]]
 what = "unread_input"
-names = ["req*_data[51]", "req*_data[52]", "req*_data[53]", "req*_data[54]", "req*_data[55]", "req*_data[56]", "req*_data[57]", "req*_data[58]", "req*_data[59]"]
-reason = "request word bits 59 to 51 are reserved and ignored by the slice, as the interface specification states"
+names = ["req*_data[51]", "req*_data[52]", "req*_data[53]", "req*_data[54]", "req*_data[55]", "req*_data[56]", "req*_data[57]", "req*_data[58]"]
+reason = "request word bits 58 to 51 are reserved and ignored by the slice, as the interface specification states"
 
 [[mode]]
 name = "func"
