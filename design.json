@@ -20,7 +20,7 @@
     "top": "olm_tb",
     "files": ["tb/olm_tb_pkg.sv", "tb/olm_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/model_counterexamples.txt"],
+    "data": ["tests/cases/model_counterexamples.txt", "tests/cases/bench_cases.txt"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
