@@ -107,6 +107,66 @@ written. The table gives the test or run that covers each fix.
      - ``+test=ordering`` with waiters on other grant ports than their
        releasers
 
+   * - 11
+     - Once every entry is valid, a new flow's FIRST request gets RETRY
+       until the colliding entry has been idle for a full epoch. The table
+       then takes at most 2,048 new flows an epoch, one per 32 cycles,
+       against up to 1.5 a cycle from uniformly hashed traffic, and a new
+       flow that collides with an old flow sending a packet every 70 us gets
+       RETRY for good.
+     - Serious
+     - The dispatcher marks a RELEASE LAST when its packet is the flow's
+       only unfinished packet, and such a RELEASE frees an entry whose slots
+       are all EMPTY. The epoch rule stays for entries left idle otherwise.
+     - ``+test=ordering`` (every entry freed by LAST and taken at once by a
+       colliding flow, and two colliding flows taking turns every 1,000
+       cycles), ``+test=workload`` (flow turnover, ``FIGURE
+       turnover_ops_per_cycle``, at least 3.0), protocol model faults
+       ``lock_free_busy_window``, ``lock_last_ignores_earlier`` and
+       ``lock_last_on_pass``
+   * - 12
+     - Packet 2's PASS overtakes packet 1's FIRST request and gets RETRY. A
+       successful PASS had no reply, so its thread finished the packet and
+       missed the RETRY, and the flow hung at ``ns`` = 2 once packet 1
+       released. The settle time that engines were told to wait did not
+       hold while replies queued for a grant port.
+     - Serious
+     - Every PASS that takes effect is answered DONE, one cycle after the
+       GRANT it may give a waiter, and the grant FIFO of each bank grows to
+       four replies with room for two kept for each read.
+     - ``+test=ordering`` (PASS ahead of the FIRST request, RETRY, then
+       DONE), ``+test=grant_saturation`` (one reply for every PASS with every
+       thread on one grant port), ``+test=latency`` (DONE one cycle after the
+       GRANT), protocol model fault ``lock_done_bound``, pipeline model faults
+       ``bank_room_for_one`` and ``bank_room_ignores_done``
+   * - 13
+     - A parity error on a held entry leaves its bank's live count at 1 for
+       good, so every seed or enable write, the only command that clears
+       poisoned entries, is refused until reset.
+     - Serious
+     - Each bank keeps a poisoned flag, and the live-count check skips a
+       bank with the flag set. The clear resets both.
+     - ``+test=errors`` (parity error on a held lock, seed write refused
+       while another bank holds a lock, accepted once it is released, and the
+       index usable again)
+   * - 14
+     - ``rst_n`` is low at one edge only, in mid-traffic. If the ready
+       registers cleared from ``rst_n`` alone, they would load their normal
+       next value one edge later, from logic that is only then being reset,
+       and a port would take a request while the table is cleared.
+     - Serious
+     - Each ready register clears from ``rst_n`` and from the reset
+       register, and the logic behind it keeps it low until the table is
+       cleared. The RTL already did so, and the specification now states
+       that one edge is a complete reset.
+     - ``+test=reset`` (a round with ``rst_n`` low for one cycle, no port
+       ready until the clear ends, and a reply for each request taken in the
+       first ready cycle), seen to fail on a copy of the RTL without the
+       reset-register term
+
+Findings 11 to 14 came from a later review of the plan and changed the
+request word (LAST), the reply kinds (DONE) and the configuration check.
+
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the
 5 or 6 cycle release to grant, the core area and column widths, the SRAM

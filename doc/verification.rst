@@ -13,8 +13,13 @@ Testbench
 The testbench (``olm_tb``) drives the four request ports and checks every reply
 against a reference model of the specification. The model holds every lock entry by
 bank and index, computes the exact hash, and applies allocation with FIRST, the
-epoch stamps, the window and its wrap at 4096, passes, parity errors and poisoning,
-the live counts, the counters and the configuration registers. Replies are checked
+epoch stamps, the window and its wrap at 4096, passes and their DONE replies, the
+entry freed by a RELEASE with LAST, parity errors, poisoning and each bank's poisoned
+flag, the live counts, the counters and the configuration registers. Its dispatcher
+marks FIRST and LAST from a count of each flow's unfinished packets, and counts a
+passing packet finished only at its DONE. It sets LAST at random on ACQUIRE and PASS
+and FIRST on RELEASE, where the slice must ignore them. Every PASS must get exactly
+one reply of its own (DONE, RETRY, LATE or ERROR). Replies are checked
 as a multiset on their grant port, because replies from different banks may pass
 each other. Where two ports race on one lock, the model tries every interleaving
 that keeps each port's order and keeps the one that explains the replies. Every
@@ -27,13 +32,19 @@ reply must arrive within 200 cycles, which is the bench's own bound.
      - What it covers
    * - ``+test=workload``
      - all four ports saturated on uniformly hashed locks, threads on every grant
-       port; prints ``FIGURE ops_per_cycle``
+       port; prints ``FIGURE ops_per_cycle``, which counts only operations that
+       took effect. A second phase replaces flows of one to four packets by fresh
+       addresses and prints ``FIGURE new_flows_per_cycle`` and ``FIGURE
+       turnover_ops_per_cycle`` (at least 3.0)
    * - ``+test=latency``
      - an uncontended RELEASE against an idle, gated bank, with the waiter on
-       another grant port; prints ``FIGURE release_grant_cycles``
+       another grant port; prints ``FIGURE release_grant_cycles``. A PASS that
+       grants a waiter must give its DONE exactly one cycle after the GRANT
    * - ``+test=ordering``
-     - out-of-order arrival after reset, FIRST and non-FIRST misses, and a take-over
-       by another flow after two epochs (about 132,000 cycles)
+     - out-of-order arrival after reset, FIRST and non-FIRST misses, a PASS ahead of
+       its FIRST request (RETRY, then DONE), all 2,048 entries freed by LAST and
+       taken at once by colliding flows, and two colliding flows taking turns every
+       1,000 cycles, each granted within 2,000 cycles
    * - ``+test=window``
      - passes, window full (RETRY at a distance of 9), LATE, slot taken, duplicate
        holder, release by a non-owner, and the wrap at 4096
@@ -43,26 +54,42 @@ reply must arrive within 200 cycles, which is the bench's own bound.
        configuration opcodes dropped on ports 1 to 3
    * - ``+test=errors``
      - a parity error injected through the SRAM model, ERROR on every later request
-       to that index, RETRY, LATE and protocol errors
+       to that index, RETRY, LATE and protocol errors, and a parity error on a held
+       lock followed by a seed write that is refused while another bank holds a
+       lock and accepted once it is released
    * - ``+test=grant_saturation``
-     - many replies aimed at one grant port
+     - many replies aimed at one grant port, with 40% PASS traffic, and one reply
+       for every PASS
    * - ``+test=reset``
-     - reset asserted with valid high on every port in mid-traffic, and a request in
-       the first cycle that ready returns
+     - reset asserted with valid high on every port in mid-traffic, for three, one
+       and two cycles, no port ready until the clear ends, and a reply for each
+       request taken in the first cycle that ready returns
    * - ``+test=random +seed=1`` to ``3``
      - mixed random traffic with races between ports
    * - ``+test=model_cases``
-     - the eight counterexamples of the protocol model check, replayed step by step
-       from their case file, with colliding addresses built by the inverse hash
+     - the counterexamples of the protocol model check, replayed step by step from
+       their case file, with colliding addresses built by the inverse hash, and the
+       bench's own cases (the two-epoch take-over and an entry freed by LAST)
 
-The twelve runs take 31 to 38 s together in sign-off's Verilator, depending on the
-load of the machine, against the bench budget of 40 s. The first eleven
-also pass in the project's four-state simulator, whose make targets are listed in
-the tools folder's README. The sign-off run freeze-2 on the frozen RTL measured 3.15
-operations per cycle (goal at least 3.0) and 5 cycles from release to grant
-(limit 9).
+The twelve runs took 26.3 s together in sign-off's Verilator in the run review-1,
+against the bench budget of 40 s, and 32.7 s on a loaded machine. The twelve runs,
+a second seed of seven of them and six more random seeds also passed in the
+project's four-state simulator on the same RTL and testbench. Its make targets are
+listed in the tools folder's README. The run review-1 measured 3.13 operations per cycle that took
+effect (goal at least 3.0), 3.07 with flow turnover at 0.588 new flows per cycle,
+and 5 cycles from release to grant (limit 9).
 
-The eight counterexamples in Protocol model checks, section Counterexamples, are
+Each round added for findings 11 to 14 of the design review was run on the RTL
+before the change and failed there as the finding predicts. New flows colliding
+with entries freed by LAST got RETRY, the turnover phase reached 0.00 operations per
+cycle that took effect once every thread was retrying against young idle entries, a
+PASS that overtook its FIRST request got RETRY with no DONE to follow, and the seed
+write after a parity error on a held lock got ERROR. The one-cycle reset round
+passed on that RTL and failed on a copy without the reset-register term in the
+ready register (``a port is ready 0 cycles after reset, before the table can be
+initialised``).
+
+The counterexamples in Protocol model checks, section Counterexamples, are
 replayed by ``+test=model_cases``, which checks each expected reply and was seen to
 fail on a case file with one expected reply changed. The findings of the plan
 review are mapped to runs in the design review table.
@@ -75,9 +102,11 @@ grant port, every four consecutive replies come from four different banks.
 Coverage and mutants
 --------------------
 
-Sign-off measures 100% of the RTL's lines and 100% of its branches over the twelve
-runs. Its mutant check caught 29 of 30 mutants drawn over all modules and 19 of 20
-in control logic in the first draw, and 30 of 30 and 19 of 20 in the second draw
+Sign-off measures 100% of the RTL's lines (379) and 100% of its branches (159) over
+the twelve runs in the run review-1, whose mutant check caught 29 of 30 and 19 of
+20, with the same two survivors as before the change. Before the change, the check
+caught 29 of 30 mutants drawn over all modules and 19 of 20 in control logic in the
+first draw, and 30 of 30 and 19 of 20 in the second draw
 (``--seed 2``). The rotation checks of ``grant_saturation`` killed the grant
 crossbar's survivor of the second draw (``any_request[3]`` inverted as the update of
 grant port 3's priority). These remain:
@@ -142,16 +171,15 @@ Known weaknesses
 These were found by the model check, by the bench, by the layout runs or by
 reasoning, and are not fixed:
 
-* The settle time in Liger-OLM interface, section Latency, assumes two
-  cycles for each operation ahead. When many banks reply to one grant port, a bank
-  waits for room in its grant FIFO and can slow to about one operation in 9
-  cycles, so the bound does not hold under heavy grant-port contention. The rule
-  that a PASS counts as finished after the settle time is therefore only safe
-  without such contention.
 * The idle stamp has two bits. An entry idle for 4k or 4k+1 epochs (k at least 1)
   looks young again, and a FIRST take-over gets RETRY until its age reaches 2.
-* After a parity error on a live entry, the live count stays above zero, so seed
-  and enable writes are refused until a reset.
+* A bank with a poisoned entry is left out of the live-count check of seed and
+  enable writes, so the slice cannot refuse such a write for a real live entry in
+  that bank. The rule that software writes these registers only with no packet in
+  flight is then the only protection.
+* An entry left idle by a flow that ends with a PASS, or by a RELEASE whose LAST
+  met a slot in use, still takes a full epoch or two before another flow can take
+  it over.
 * Placement keeps some queue flops in the bank channels (up to 75 of one bank's),
   so the split of finding 8 of the design review is met only in part.
 * Every timing and power figure that involves an SRAM rests on its typical-only

@@ -143,6 +143,96 @@ freeze-2's::
 Every check of the project's own passed again, and ``make signoff`` ended with
 ``signoff: PASS``.
 
+review-0 and review-1: LAST, DONE and the poisoned-bank flag
+------------------------------------------------------------
+
+Findings 11 to 13 of the design review changed the RTL (commit b167a30): the
+LAST mark, the DONE reply with a grant FIFO of four replies, and the poisoned
+flag of each bank. Synthesis gave 36,251 cells, 4.6% more than at the freeze,
+inside the frozen outline. The layout flow ran unchanged to GDS, and sign-off's
+timing and power checks on that layout (review-0, run alone) failed on slew::
+
+   FAIL  electrical   11 of 13 items passed, 476 s
+           fail slew/func/SS: 18 pins over; worst rebuffer5449/A 0.3361 ns (at most 0.32), ...
+   PASS  slack        36 of 36 items passed, 482 s
+
+The 18 pins lie on one net of the scan-enable tree that repair builds at
+placement, an ``INVx2`` driving 17 inverters and buffers. The flow had repaired
+slew against the bare 320 ps limit, and the extracted wires at SS added the
+last 16 ps. Repair now keeps margins of 15% on slew and 10% on load
+(commit 8bd18b9), and the same netlist then passed the electrical checks.
+
+``make signoff`` on commit e3ea293 (review-1) rebuilt the layout with the
+margins, ran the twelve bench runs with the new rounds, and recorded the
+figures with ``--record``, since the cell area, wire length and timed
+endpoints moved by more than 2%::
+
+   PASS  bench        15 of 15 items passed, 882 s
+   PASS  coverage     3 of 3 items passed, 930 s
+   PASS  gatesim      24 of 24 items passed, 1176 s
+   PASS  ir           2 of 2 items passed, 1223 s
+   PASS  drc          3 of 3 items passed, 1409 s
+   PASS  mutants      2 of 2 items passed, 1465 s
+           note: survivor 28 (all): rtl/olm_bank.sv:354: g_bank[6].u_bank.in_flight stuck at 0 in '!in_flight', ...
+           note: survivor 108 (control): rtl/olm_req_xbar.sv:32: '!found && requests[p] && 2'(p) > last' stuck at 1 ...
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the project's own passed, and ``make signoff`` ended with
+``signoff: PASS`` after 28 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - freeze-3
+     - review-1
+   * - Cells at synthesis
+     - 34,664
+     - 36,251
+   * - Setup slack, SS (ps)
+     - +91.5
+     - +95.1
+   * - Hold slack, FF (ps)
+     - +11.2
+     - +12.8
+   * - Operations per cycle that took effect, workload
+     - 3.15 (every accepted request)
+     - 3.13
+   * - Operations per cycle with flow turnover
+     - not run
+     - 3.07
+   * - Release to grant (cycles)
+     - 5
+     - 5
+   * - Power, TT, workload (mW)
+     - 76.6
+     - 77.1
+   * - Static IR drop, VDD
+     - 0.72%
+     - 0.76%
+   * - Cell area (um2)
+     - 5,320
+     - 5,739
+   * - Scan flops, longest chain
+     - 6,767, 846
+     - 7,283, 911
+   * - Clock skew at SS, project check (ps)
+     - not recorded here
+     - 22.4
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The throughput figure now counts only operations that took effect. Run on the
+bench of this commit, the RTL before the change gives 3.19, 3.16 and 3.17 for
+seeds 1 to 3, and the new RTL 3.13, 3.11 and 3.15. Eight seeds of each put the
+new RTL at 3.13 on average, against 3.14 with the read rule of the old FIFO
+(room for one reply), so the difference is within the spread between seeds.
+The two survivors are those of freeze-3 (Verification, section Coverage and
+mutants).
+
 Not judged or estimated
 -----------------------
 
