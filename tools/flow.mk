@@ -53,7 +53,7 @@ endef
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(call stamp,flow_floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,flow_floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
 	@echo "flow: floorplan of $(FLOW_NETLIST)"
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
