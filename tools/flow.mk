@@ -95,6 +95,13 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow_final
 
 $(FLOW_WORK)/results/final.def: $(FLOW_RESULTS)/6_final.odb ;
 
+# Figures of the runs table from the final stage's logs and reports
+.PHONY: run-figures
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
+
+run-figures: $(FLOW_RESULTS)/6_final.odb
+	tools/run_figures.sh $(FLOW_LOGS) $(FLOW_REPORTS)
+
 # Floorplan and scan targets on the placed design, or on the routed one with
 # FLOORPLAN_DEF=$(FLOW_WORK)/results/final.def
 FLOORPLAN_DEF ?= $(PLACED_DEF)
