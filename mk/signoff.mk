@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
 SIGNOFF_ARGS ?= -j 8
-SIGNOFF_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan
+SIGNOFF_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan run-figures
 SIGNOFF_FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 SIGNOFF_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run))
 
