@@ -11,8 +11,8 @@ release to the next packet's grant limits the rate of a single flow, so that
 path sets most of the structure described here.
 
 The slice is one flat block on ASAP7 under the restricted cell list, closed
-at 850 MHz. It contains eight ``fakeram_256x128`` SRAMs and about 50,000
-standard cells (estimate). You talk to it through four request ports and four
+at 850 MHz. It contains eight ``fakeram_256x128`` SRAMs and 36,251
+standard cells at synthesis (section Size by unit). You talk to it through four request ports and four
 grant ports. The words, operations, registers and ordering rules that you see
 at those ports are defined in *Liger-OLM interface*, and the rules for
 engines and chip integration in *Liger-OLM integration notes*.
@@ -296,6 +296,84 @@ take the difference: 2 x (16.72 + 20 + 16.72) + 15 = 121.9 um, which leaves
 204.12 - 2 x 84 = 36.12 um. The request and grant pins still fit beside the
 band. Later RTL changes keep this outline unless the cell area grows past what
 53% allows.
+
+Size by unit
+~~~~~~~~~~~~
+
+The plan started from about 50,000 standard cells (5,500 to 7,000 um2). The
+frozen netlist at ``QUEUE_DEPTH`` 8, the top of the accepted range, has
+36,251, and at the planned depth of 4 synthesis gave 27,827 (run place-1).
+The estimate was made for the whole block, not unit by unit, and it was high
+in the number of cells, not in their size: the netlist averages 0.125 um2 a
+cell, inside the range that the estimate implied. The eight banks hold 85% of
+the cells, and their request queues alone hold 39%.
+
+The table is printed by ``make unit-cells`` from the synthesized netlist,
+before the scan swap and the layout. Registers, clock gates and SRAMs are
+assigned by their names, and every other cell goes to the unit of the nearest
+register, SRAM or output port that it drives. Registers include the eight
+clock gates. The SRAM area is the Liberty figure, 1% less than the abstract's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit (all copies)
+     - Cells
+     - Registers
+     - Area (um2)
+   * - Bank request queues (8 x 8 entries)
+     - 14,082
+     - 3,560
+     - 1,895.5
+   * - Bank grant FIFOs (8 x 4 entries)
+     - 3,895
+     - 792
+     - 475.9
+   * - Bank modify steps and forwarding
+     - 9,338
+     - 1,568
+     - 1,123.7
+   * - Bank SRAM address and write data
+     - 1,241
+     - 0
+     - 91.8
+   * - Bank clock gates and enables
+     - 127
+     - 8
+     - 11.1
+   * - Bank clear, live counts and events
+     - 2,000
+     - 200
+     - 215.1
+   * - Request ports (4)
+     - 1,216
+     - 468
+     - 191.9
+   * - Hash units (4)
+     - 1,480
+     - 236
+     - 202.6
+   * - Request crossbar
+     - 166
+     - 16
+     - 15.5
+   * - Grant crossbar
+     - 1,584
+     - 165
+     - 161.5
+   * - Configuration and reset register
+     - 1,122
+     - 278
+     - 151.0
+   * - Standard cells
+     - 36,251
+     - 7,291
+     - 4,535.5
+   * - SRAMs (8)
+     - 8
+     - 0
+     - 11,007.5
 
 SRAM placement
 ~~~~~~~~~~~~~~

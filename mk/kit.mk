@@ -22,7 +22,7 @@ KIT_LEF := $(foreach tag,$(KIT_VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_
 KIT_TECH_LEF := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef
 KIT_DONE := $(KIT_DIR)/kit.done
 
-.PHONY: kit cell-report cell-report-case
+.PHONY: kit cell-report cell-report-case unit-cells
 
 kit: $(KIT_DONE)
 
@@ -38,6 +38,10 @@ NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 cell-report:
 	python3 scripts/cell_report.py --max-slvt 28 $(NETLIST)
+
+# Cells, registers and area of the synthesized netlist by unit
+unit-cells: $(BUILD)/synth/$(TOP).v
+	set -o pipefail; python3 scripts/unit_cells.py $< $(KIT_LIB_SS) | tee $(BUILD)/synth/unit_cells.txt
 
 # Show the report failing on a netlist that holds removed cells
 cell-report-case:
