@@ -3,9 +3,245 @@ Liger-OLM integration notes
 
 Each cluster of 16 packet engines has its own ``olm_slice``, and a flow's
 packets only ever use the slice of the cluster that the flow is pinned to.
-The slice keeps lock order exact only if the dispatcher and the engines keep
-the rules below. The words, operations and registers are defined in
-*Liger-OLM interface*.
+The block is one flat, routed macro of 147.96 x 206.28 um on ASAP7, under the
+foundry's restricted cell list. It keeps lock order exact only if the
+dispatcher and the engines keep the rules in section Dispatcher and engines.
+The words, operations and registers are defined in *Liger-OLM interface*.
+Figures below come from the run named with them, recorded in the runs table of
+the repository.
+
+
+Pins
+----
+
+The signal pins are on M4 (west and east edges) and M5 (north and south
+edges), at the die boundary. Positions are in um from the die's lower left
+corner, and each pin is 0.084 um long on its edge. Port 0 is northmost on
+both side edges, and within a port the pins run from ``valid`` and ``ready``
+down through the data bits from 63 (or 31) to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 9 8 25 26
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+     - Budget at 850 MHz
+   * - ``req0_valid``, ``req0_ready``, ``req0_data[63:0]``
+     - in, out, in
+     - west
+     - M4
+     - x 0.042, y 109.548 to 115.788
+     - 530 ps input, 590 ps output (``ready``)
+   * - ``req1_*``
+     - as port 0
+     - west
+     - M4
+     - x 0.042, y 103.212 to 109.452
+     - as port 0
+   * - ``req2_*``
+     - as port 0
+     - west
+     - M4
+     - x 0.042, y 96.876 to 103.116
+     - as port 0
+   * - ``req3_*``
+     - as port 0
+     - west
+     - M4
+     - x 0.042, y 90.540 to 96.780
+     - as port 0
+   * - ``gnt0_valid``, ``gnt0_data[31:0]``
+     - out
+     - east
+     - M4
+     - x 147.918, y 111.180 to 118.860
+     - 590 ps output
+   * - ``gnt1_*``
+     - out
+     - east
+     - M4
+     - x 147.918, y 103.260 to 110.940
+     - 590 ps output
+   * - ``gnt2_*``
+     - out
+     - east
+     - M4
+     - x 147.918, y 95.340 to 103.020
+     - 590 ps output
+   * - ``gnt3_*``
+     - out
+     - east
+     - M4
+     - x 147.918, y 87.420 to 95.100
+     - 590 ps output
+   * - ``clk``, ``rst_n``
+     - in
+     - north
+     - M5
+     - y 206.238, x 72.972 and 74.940
+     - ``rst_n`` 530 ps input
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - south
+     - M5
+     - y 0.042, x 68.172 to 79.692
+     - 530 ps input, 590 ps output in ``func``, 3,000 ps in ``shift``
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers, so it already allows for the block's clock
+insertion delay. The minimum delay outside is 0 on every port. The block's
+timing assumes that every input is driven by a ``BUFx2_ASAP7_75t_R`` and that
+every pin, input or output, is loaded with 5 fF.
+
+
+Reserved M7 groups
+------------------
+
+The block leaves 25 groups of M7 tracks free over its full height for the
+cluster buses that cross it, one every 6.144 um (96 tracks of 0.064 um) from
+the die's west edge. Each group is 2.048 um wide (32 tracks), and the last
+one is cut to 8 tracks by the east edge. The groups hold 776 of the block's
+2,312 M7 tracks (0.336). No shape of the block lies inside a group, and the
+abstract leaves them open. Route the buses in these groups only, on M7 and
+on the preferred (vertical) direction, with the technology's default width
+and spacing. Every other M7 track over the block is taken by its signals and
+supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Group
+     - x range (um)
+     - M7 tracks
+   * - 0
+     - 0.000 to 2.048
+     - 32
+   * - 1
+     - 6.144 to 8.192
+     - 32
+   * - 2
+     - 12.288 to 14.336
+     - 32
+   * - 3
+     - 18.432 to 20.480
+     - 32
+   * - 4
+     - 24.576 to 26.624
+     - 32
+   * - 5
+     - 30.720 to 32.768
+     - 32
+   * - 6
+     - 36.864 to 38.912
+     - 32
+   * - 7
+     - 43.008 to 45.056
+     - 32
+   * - 8
+     - 49.152 to 51.200
+     - 32
+   * - 9
+     - 55.296 to 57.344
+     - 32
+   * - 10
+     - 61.440 to 63.488
+     - 32
+   * - 11
+     - 67.584 to 69.632
+     - 32
+   * - 12
+     - 73.728 to 75.776
+     - 32
+   * - 13
+     - 79.872 to 81.920
+     - 32
+   * - 14
+     - 86.016 to 88.064
+     - 32
+   * - 15
+     - 92.160 to 94.208
+     - 32
+   * - 16
+     - 98.304 to 100.352
+     - 32
+   * - 17
+     - 104.448 to 106.496
+     - 32
+   * - 18
+     - 110.592 to 112.640
+     - 32
+   * - 19
+     - 116.736 to 118.784
+     - 32
+   * - 20
+     - 122.880 to 124.928
+     - 32
+   * - 21
+     - 129.024 to 131.072
+     - 32
+   * - 22
+     - 135.168 to 137.216
+     - 32
+   * - 23
+     - 141.312 to 143.360
+     - 32
+   * - 24
+     - 147.456 to 147.960
+     - 8
+
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the block's M9 straps, 1.6 um wide and running from
+y 1.07 to 205.21 um: ``VDD`` at x 8.28 to 128.28 um every 20 um (7 straps)
+and ``VSS`` at x 5.08 to 145.08 um every 20 um (8 straps). M8 and M9 carry
+supplies only. Connect the chip's grid to every strap.
+
+The specification allows 3% of static IR drop per rail. The block's own drop,
+fed at its M9 pins with ideal supplies, is 0.76% (run review-1), so the chip's
+grid may take the rest down to the M9 pins. The drop is computed with each SRAM
+at 5 mW (40 mW for the eight, an estimate from the specification, since the
+SRAM model carries no power), and the whole block at 77.1 mW at TT from the
+workload run's activity.
+
+
+Clock, modes and scan
+---------------------
+
+The block has one clock port, ``clk``, and no asynchronous clock. It carries
+the core clock (``core_clk``, 850 MHz) in the ``func`` mode and the scan shift
+clock (``scan_clk``, 100 MHz) in the ``shift`` mode. The two modes are
+exclusive and are told apart by ``scan_en``, which the constraints hold by
+case analysis (0 in ``func``, 1 in ``shift``). Keep ``scan_en`` low in
+functional operation.
+
+Scan is full. The flip-flops are muxed scan flops stitched into eight chains
+of about 911 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The scan
+flops have only an inverted output, so a chain may invert the pattern that
+is shifted through it. Section Hand-off views names the simulation that
+flushes every chain.
+
+
+Reset
+-----
+A reset of the slice alone loses every lock, waiter and pass, and the slice
+gives no reply for anything that was in it. The engines must drop or
+re-dispatch every packet in flight, including one whose request was taken on
+the first edge that samples ``rst_n`` low. A re-dispatched packet is a new
+dispatch for the FIRST rule.
+
+Reset is synchronous. ``rst_n`` is sampled on ``clk``, so the chip must
+deliver it synchronous to that clock, and a single low edge is a complete
+reset. The request ports stay not ready during reset and while the table is
+cleared: every bank writes its 256 entries, and ready rises 259 cycles after
+the first edge that samples ``rst_n`` high (bench, reset run). Wait for ready
+rather than counting cycles.
 
 
 Dispatcher and engines
@@ -78,19 +314,6 @@ never to a normal race between requests. A refused configuration write also
 replies ERROR, to the thread that sent it.
 
 
-Reset
------
-
-A reset of the slice alone loses every lock, waiter and pass, and the slice
-gives no reply for anything that was in it. The engines must drop or
-re-dispatch every packet in flight, including one whose request was taken on
-the first edge that samples ``rst_n`` low. A re-dispatched packet is a new
-dispatch for the FIRST rule. The request ports stay not ready during reset
-and while the table is initialised, even after a reset pulse of a single
-cycle. ``rst_n`` is sampled on ``clk``, so the chip must deliver it
-synchronous to that clock.
-
-
 Configuration
 -------------
 
@@ -103,38 +326,6 @@ and write SEED_HI (the seed may keep its value) to clear the poisoned entries.
 The slice does not check the live count of a bank that holds a poisoned
 entry, so it accepts that write even though the poisoned entry was live. The
 error counters can be read and written at any time.
-
-
-Physical integration
---------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Edge
-     - Pins
-   * - North
-     - ``clk`` and ``rst_n``
-   * - West
-     - request ports, port 0 northmost
-   * - East
-     - grant ports, port 0 northmost
-   * - South
-     - ``scan_en``, ``scan_in`` and ``scan_out``
-
-The block's timing assumes 530 ps of input delay on the request ports and
-590 ps of output delay on the grant ports at 850 MHz, each port driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. ``clk`` carries the core clock in
-functional mode and the scan shift clock in shift mode.
-
-The block leaves groups of 32 M7 tracks free for the cluster buses, every
-96 tracks from the die's west edge, over its full height. Route the buses in
-those groups only. The block's signals stay on M7 and below, and M8 and M9
-carry its supplies. The supply
-pins are the M9 straps, and the block's 3% static drop is measured from
-them, so the chip's grid must keep its own drop down to M9 within the chip's
-share.
 
 
 Hand-off views
