@@ -331,24 +331,103 @@ error counters can be read and written at any time.
 Hand-off views
 --------------
 
-``make`` builds every view from the routed block.
+``make views`` writes every view of the routed block into ``build/views`` from
+the final database, and then reads each one back in a fresh session as the
+chip's integration will. All views rest on the same database, so rebuild them
+together after any change to the layout. ``make views`` runs the layout stages
+first where their inputs changed, and ``make signoff`` runs it as one of its
+steps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 22 32 32
 
    * - View
-     - Contents
+     - Files
+     - How it is made
+     - What it rests on
    * - GDS
-     - Layout with the SRAMs merged in
+     - ``olm_slice.gds``
+     - The layout stream that the final stage merges from the block's DEF
+       and the cells' GDS
+     - The kit has no layout of ``fakeram_256x128``, so the eight SRAMs are
+       instances of an empty cell of that name. Your merge must replace it
+       with the SRAM's own layout.
    * - LEF
-     - Abstract with the pins, the M9 supply pins and M7 obstructions that
-       leave the reserved groups open
+     - ``olm_slice.lef``
+     - Abstract of the final database with the pins as placed and an
+       obstruction over the whole block on every layer that holds a shape.
+       On M7 the cover is split around the reserved groups, which stay open.
+     - The group geometry of the layout. M6 and M8 are covered over the whole
+       block, so the buses cross it on M7 alone, without vias inside it.
    * - Liberty
-     - Timing model at each sign-off corner
-   * - Netlist
-     - Final Verilog netlist with scan chains
+     - ``olm_slice_ss.lib``, ``olm_slice_tt.lib``, ``olm_slice_ff.lib``
+     - Timing model of the ``func`` mode at each corner, one session per
+       corner, from that corner's SPEF and the ``func`` constraints without
+       the input drive
+     - Arcs through an SRAM rest on its typical-only Liberty and are
+       estimates. The ``shift`` mode has no model. Your own driver takes the
+       place of the input drive.
+   * - Netlist for timing
+     - ``olm_slice_timing.v``
+     - Final netlist with the scan chains, without fill, decap and tap cells
+     - The database's instances and nets, for timing and simulation
+   * - Netlist for LVS
+     - ``olm_slice_lvs.v``
+     - Final netlist with the scan chains, the fill, decap and tap cells and
+       the ``VDD`` and ``VSS`` connections
+     - Every placed instance of the database
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``olm_slice_ss.spef`` (maximum RC), ``olm_slice_tt.spef``,
+       ``olm_slice_ff.spef`` (minimum RC)
+     - OpenRCX in OpenROAD on the final DEF, one extraction per corner, with
+       the platform's rules and via resistance, as sign-off extracts
+     - The ASAP7 rules hold a single model, so the three files carry the same
+       values.
    * - SDC
-     - Constraints for ``func`` and ``shift``
+     - ``olm_slice_func.sdc``, ``olm_slice_shift.sdc``
+     - Each mode's constraints as the timer holds them behind the clock tree,
+       with the port budgets resolved against the tree
+     - The timing netlist's pin names
+   * - Cell report
+     - ``olm_slice_cells.txt``
+     - The cell report of the LVS netlist and the final DEF's components
+     - Counts of removed cells, of which none may appear, the SLVT share of
+       the logic cells, and the fill, decap and tap cells and the hold,
+       repair, port and clock tree buffers by master
+
+The read-back fails on a view that is missing, empty or unreadable, and on
+any warning while a view is read. You can run it alone with ``make
+views-readback``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Read back as
+   * - LEF with each Liberty
+     - The block as a macro at the origin of an empty die of its own size,
+       linked to the Liberty cell, whose pins must be the LEF's signal pins
+   * - Both netlists
+     - Linked against the restricted kit and the SRAM's LEF and Liberty. Both
+       must hold the scan flops and the 16 scan ports. The timing netlist must
+       hold no fill, decap or tap cell and the LVS netlist must hold them.
+   * - Each SPEF
+     - Annotated onto the timing netlist with its corner's Liberty. Every
+       driver with a load must carry parasitics. Unconnected cell outputs and
+       the reserved request bits drive nothing and are only counted.
+   * - Each SDC
+     - Read onto the timing netlist, and it must define a clock
+   * - GDS
+     - Read in KLayout, with one top cell of the abstract's size, and no empty
+       cell but the SRAM's
+   * - Cell report
+     - Its last line must be PASS
+
+``make check-lef`` checks the abstract alone. It fails when an M7 obstruction
+or pin overlaps a reserved group, when the open groups hold fewer than a third
+of the M7 tracks over the block, or when another routing layer lacks a full
+cover. ``make check-lef-case`` shows it refusing an abstract with one M7
+obstruction over the whole block, and ``make views-readback-case`` shows the
+read-back refusing a copy of the views whose SS SPEF is cut in half.

@@ -33,20 +33,37 @@ $(KIT_DONE): $(call stamp,kit,scripts/restricted_kit.py)
 	python3 scripts/restricted_kit.py --platform $(KIT_PLATFORM) --out $(KIT_DIR)
 	touch $@
 
-# Banned cells and SLVT share of a netlist
+# Banned cells, SLVT share and physical cells of a netlist, with the DEF's components
+# when CELL_DEF names one, since the final netlist leaves out fill, decap and tap cells
 NETLIST ?= $(BUILD)/synth/$(TOP).v
+CELL_DEF ?=
+CELL_REPORT := python3 scripts/cell_report.py --max-slvt 28
 
 cell-report:
-	python3 scripts/cell_report.py --max-slvt 28 $(NETLIST)
+	$(CELL_REPORT) $(if $(CELL_DEF),--def $(CELL_DEF)) $(NETLIST)
 
 # Cells, registers and area of the synthesized netlist by unit
 unit-cells: $(BUILD)/synth/$(TOP).v
 	set -o pipefail; python3 scripts/unit_cells.py $< $(KIT_LIB_SS) | tee $(BUILD)/synth/unit_cells.txt
 
-# Show the report failing on a netlist that holds removed cells
-cell-report-case:
-	@if python3 scripts/cell_report.py --max-slvt 28 tests/cases/banned_cell_netlist.v; then \
-		echo "cell-report-case: FAIL, the banned cells were not caught"; exit 1; \
+# Show the report failing for the expected reason: $(call cell_case,LOG NAME,ARGUMENTS,REASON,WHAT)
+CELL_CASE_DIR = $(BUILD)/checks/cell_report_case
+
+define cell_case
+	@$(CELL_REPORT) $(2) > $(CELL_CASE_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E "^(FAIL|  .*\(.*\))" $(CELL_CASE_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -qE "$(3)" $(CELL_CASE_DIR)/$(1).log; then \
+		echo "cell-report-case: PASS, the report refused $(4)"; \
 	else \
-		echo "cell-report-case: PASS, the report refused the netlist"; \
+		echo "cell-report-case: FAIL, $(4) was not refused for its fault"; exit 1; \
 	fi
+endef
+
+# Cases: a netlist with removed cells, a DEF whose hold buffer sits on a removed master,
+# and a copy of that DEF with a component line that can't be read
+cell-report-case:
+	@mkdir -p $(CELL_CASE_DIR)
+	$(call cell_case,netlist,tests/cases/banned_cell_netlist.v,^banned cells 2$$,the netlist with removed cells)
+	$(call cell_case,hold_buffer,--def tests/cases/removed_hold_buffer.def,^  INVxp33_ASAP7_75t_R: 1 \(drive 0.33\)$$,the removed hold buffer)
+	sed 's/^    - hold1 /    hold1 /' tests/cases/removed_hold_buffer.def > $(CELL_CASE_DIR)/unreadable.def
+	$(call cell_case,unreadable,--def $(CELL_CASE_DIR)/unreadable.def,can't read 'hold1,the unreadable component line)

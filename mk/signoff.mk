@@ -23,10 +23,10 @@ signoff:
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
 
-# One step on the final netlist and DEF
+# One step on the final netlist and DEF, which also gives the cell report the fill, decap and tap cells
 signoff-step-%:
 	@echo "signoff: make $*"
-	@if $(MAKE) --no-print-directory $* NETLIST=$(FINAL_NETLIST) FLOORPLAN_DEF=$(FINAL_DEF); then \
+	@if $(MAKE) --no-print-directory $* NETLIST=$(FINAL_NETLIST) CELL_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FINAL_DEF); then \
 	  echo "signoff: $* PASS$(SIGNOFF_DRY_RUN)"; \
 	else \
 	  echo "signoff: $* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
