@@ -146,19 +146,27 @@ check-floorplan-wire-case: $(FLOW_WORK)/results/final.def
 		echo "check-floorplan-wire-case: PASS, the check refused the moved wire"; \
 	fi
 
-# Hand-off views of the final layout, one session of the router for each corner and mode
+# Hand-off views of the final layout, one session for each view, corner and mode
 VIEWS_DIR ?= $(CURDIR)/$(BUILD)/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
+VIEWS_NETLISTS := timing lvs
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef $(VIEWS_NETLISTS:%=_%.v) $(VIEWS_CORNERS:%=_%.spef) \
+	$(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc) _cells.txt)
 VIEWS_ENV = DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) ODB_FILE=$(FLOW_RESULTS)/6_final.odb \
-	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef VIEWS_SCRATCH=$(FLOW_WORK)/objects/views
+	VIEWS_SCRATCH=$(FLOW_WORK)/objects/views SPEF_FILE= VIEWS_LIBS=
 VIEWS_RUN = $(ROUTER) -threads $(FLOW_THREADS) -exit flow/write_views.tcl
 
-# One session: $(call views_session,LOG NAME,SETTINGS)
+# Extract with OpenRCX in OpenROAD from the final DEF, as sign-off does, because the
+# router's own extractor reads more capacitance from the same DEF and rules
+VIEWS_EXTRACT = $(VIEWER) -no_splash -threads $(FLOW_THREADS) -exit flow/extract_views.tcl
+VIEWS_EXTRACT_ENV = VIEWS_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" VIEWS_DEF=$(FINAL_DEF) \
+	VIEWS_RC_TCL=$(KIT_PLATFORM)/setRC.tcl VIEWS_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules
+
+# One session: $(call views_session,LOG NAME,SETTINGS[,COMMAND])
 define views_session
 	@echo "views: $(1) in $(FLOW_LOGS)/7_views_$(1).log"
-	@$(VIEWS_ENV) $(2) $(VIEWS_RUN) > $(FLOW_LOGS)/7_views_$(1).log 2>&1 || \
+	@$(VIEWS_ENV) $(2) $(or $(3),$(VIEWS_RUN)) > $(FLOW_LOGS)/7_views_$(1).log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/7_views_$(1).log; echo "views: FAIL in $(FLOW_LOGS)/7_views_$(1).log"; exit 1; }
 endef
 
@@ -174,25 +182,116 @@ define check_views
 	test $$missing -eq 0 && echo "views: all $(words $(VIEWS_FILES)) files written" || { echo "views: FAIL $$missing files"; exit 1; }
 endef
 
-.PHONY: views views-check
+.PHONY: views views-check views-readback views-readback-case check-lef check-lef-case
 
 # Write each corner's model from an SDC without the input drive, in a session with
-# that corner alone, since a session with several gives every model the slow clock-to-output
-views: $(FLOW_RESULTS)/6_final.odb
+# that corner alone, since a session with several gives every model the slow clock-to-output.
+# The platform has no layout of fakeram_256x128, so the GDS holds the eight SRAMs as
+# instances of an empty cell of that name, for the chip's merge to fill.
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/final.def
 	@echo "views: from $< into $(VIEWS_DIR)"
 	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	rm -f $(VIEWS_FILES)
+	rm -f $(VIEWS_DIR)/$(TOP)*
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-	$(call views_session,abstract,VIEWS_STEP=abstract VIEWS_LIBS="$(KIT_LIB_SS)")
-	$(call views_session,func,VIEWS_STEP=constraints VIEWS_MODE=func VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)")
-	$(call views_session,shift,VIEWS_STEP=constraints VIEWS_MODE=shift VIEWS_SDC=constraints/$(TOP)_shift.sdc VIEWS_LIBS="$(KIT_LIB_SS)")
-	$(call views_session,ss,VIEWS_STEP=timing VIEWS_CORNER=ss VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)")
-	$(call views_session,tt,VIEWS_STEP=timing VIEWS_CORNER=tt VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_TT)")
-	$(call views_session,ff,VIEWS_STEP=timing VIEWS_CORNER=ff VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_FF)")
+	$(call views_session,abstract,VIEWS_STEP=abstract)
+	$(CHECK_LEF) $(VIEWS_DIR)/$(TOP).lef
+	$(call views_session,spef_ss,VIEWS_CORNER=ss $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
+	$(call views_session,spef_tt,VIEWS_CORNER=tt $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
+	$(call views_session,spef_ff,VIEWS_CORNER=ff $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
+	$(call views_session,func,VIEWS_STEP=constraints VIEWS_MODE=func VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(call views_session,shift,VIEWS_STEP=constraints VIEWS_MODE=shift VIEWS_SDC=constraints/$(TOP)_shift.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(call views_session,ss,VIEWS_STEP=timing VIEWS_CORNER=ss VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(call views_session,tt,VIEWS_STEP=timing VIEWS_CORNER=tt VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_TT)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_tt.spef)
+	$(call views_session,ff,VIEWS_STEP=timing VIEWS_CORNER=ff VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_FF)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef)
+	@echo "views: cell report of $(TOP)_lvs.v and the final DEF in $(VIEWS_DIR)/$(TOP)_cells.txt"
+	@$(CELL_REPORT) --def $(FINAL_DEF) --output $(VIEWS_DIR)/$(TOP)_cells.txt $(VIEWS_DIR)/$(TOP)_lvs.v > $(FLOW_LOGS)/7_views_cells.log 2>&1; \
+		status=$$?; grep -E "^(logic cells|fill, decap and tap|banned cells|SLVT share|FAIL)" $(FLOW_LOGS)/7_views_cells.log; test $$status -eq 0
 	$(call scan_log,$(FLOW_LOGS)/7_views_*.log)
 	$(check_views)
+	$(call views_readback,$(VIEWS_DIR),$(READBACK_LOGS))
 
 # List the views with their sizes, and fail on one that is missing or empty
 views-check:
 	$(check_views)
+
+# M7 groups of the abstract
+CHECK_LEF = python3 scripts/check_lef.py --tech $(KIT_TECH_LEF) --floorplan flow/floorplan.tcl
+LEF_CASE_LOG = $(FLOW_WORK)/case/full_m7_cover.log
+
+check-lef:
+	$(CHECK_LEF) $(VIEWS_DIR)/$(TOP).lef
+
+# Show the check failing on an abstract with one M7 obstruction over the whole block
+check-lef-case:
+	@mkdir -p $(dir $(LEF_CASE_LOG))
+	@$(CHECK_LEF) tests/cases/full_m7_cover.lef > $(LEF_CASE_LOG) 2>&1; status=$$?; \
+	cat $(LEF_CASE_LOG); \
+	if [ $$status -ne 0 ] && grep -q "lie in a reserved group" $(LEF_CASE_LOG) && grep -q "under a third" $(LEF_CASE_LOG); then \
+	  echo "check-lef-case: PASS, the check refused the full M7 cover"; \
+	else \
+	  echo "check-lef-case: FAIL, the full M7 cover was not refused for the groups"; exit 1; \
+	fi
+
+# Read every view back in a fresh session of its own, as the chip's integration would:
+# the abstract with each Liberty as a placed macro, both netlists on the restricted kit,
+# each SPEF on the timing netlist and each SDC on it, the GDS in KLayout and the cell report
+READBACK_ENV = DESIGN_NAME=$(TOP) READBACK_TECH_LEF=$(KIT_TECH_LEF) READBACK_CELL_LEFS="$(KIT_LEF) $(KIT_MACRO_LEF)"
+READBACK_RUN = $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/readback_views.tcl
+READBACK_LOGS ?= $(FLOW_WORK)/readback
+
+# One session: $(call readback_session,LOGS,NAME,COMMAND). A warning once the script reads
+# the view fails it, as does a FAIL line or an exit status other than 0. Fill, decap and tap
+# cells have no Liberty, so ORD-2011 is let pass, and the script checks that no other cell lacks it.
+define readback_session
+	@$(3) > $(1)/$(2).log 2>&1; status=$$?; \
+	grep -h '^readback:' $(1)/$(2).log | grep -v '^readback: reading'; \
+	warnings="$$(awk '/^readback: reading/ { on = 1 } on && /WARNING|Warning:/ && !/ORD-2011/' $(1)/$(2).log | head -5)"; \
+	if [ -n "$$warnings" ]; then echo "$$warnings"; fi; \
+	if [ $$status -ne 0 ] || [ -n "$$warnings" ] || grep -q '^readback: FAIL' $(1)/$(2).log; then \
+	  echo "views-readback: $(2) FAIL, see $(1)/$(2).log"; echo $(2) >> $(1)/failed; \
+	fi
+endef
+
+# Every session on the views in a folder: $(call views_readback,VIEWS,LOGS)
+define views_readback
+	@rm -rf $(2) && mkdir -p $(2)/scratch && touch $(2)/failed
+	@echo "views-readback: $(1), logs in $(2)"
+	$(call readback_session,$(2),gds,python3 scripts/readback_gds.py $(1)/$(TOP).gds --top $(TOP) --lef $(1)/$(TOP).lef --empty 'fakeram_.*')
+	$(call readback_session,$(2),abstract_ss,$(READBACK_ENV) READBACK_STEP=abstract READBACK_LEF=$(1)/$(TOP).lef READBACK_LIB=$(1)/$(TOP)_ss.lib READBACK_SCRATCH=$(2)/scratch $(READBACK_RUN))
+	$(call readback_session,$(2),abstract_tt,$(READBACK_ENV) READBACK_STEP=abstract READBACK_LEF=$(1)/$(TOP).lef READBACK_LIB=$(1)/$(TOP)_tt.lib READBACK_SCRATCH=$(2)/scratch $(READBACK_RUN))
+	$(call readback_session,$(2),abstract_ff,$(READBACK_ENV) READBACK_STEP=abstract READBACK_LEF=$(1)/$(TOP).lef READBACK_LIB=$(1)/$(TOP)_ff.lib READBACK_SCRATCH=$(2)/scratch $(READBACK_RUN))
+	$(call readback_session,$(2),netlist_timing,$(READBACK_ENV) READBACK_STEP=netlist READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_PHYSICAL=without READBACK_LIBS="$(KIT_LIB_SS)" $(READBACK_RUN))
+	$(call readback_session,$(2),netlist_lvs,$(READBACK_ENV) READBACK_STEP=netlist READBACK_NETLIST=$(1)/$(TOP)_lvs.v READBACK_PHYSICAL=with READBACK_LIBS="$(KIT_LIB_SS)" $(READBACK_RUN))
+	$(call readback_session,$(2),spef_ss,$(READBACK_ENV) READBACK_STEP=parasitics READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_SPEF=$(1)/$(TOP)_ss.spef READBACK_LIBS="$(KIT_LIB_SS)" $(READBACK_RUN))
+	$(call readback_session,$(2),spef_tt,$(READBACK_ENV) READBACK_STEP=parasitics READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_SPEF=$(1)/$(TOP)_tt.spef READBACK_LIBS="$(KIT_LIB_TT)" $(READBACK_RUN))
+	$(call readback_session,$(2),spef_ff,$(READBACK_ENV) READBACK_STEP=parasitics READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_SPEF=$(1)/$(TOP)_ff.spef READBACK_LIBS="$(KIT_LIB_FF)" $(READBACK_RUN))
+	$(call readback_session,$(2),sdc_func,$(READBACK_ENV) READBACK_STEP=constraints READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_SDC=$(1)/$(TOP)_func.sdc READBACK_LIBS="$(KIT_LIB_SS)" $(READBACK_RUN))
+	$(call readback_session,$(2),sdc_shift,$(READBACK_ENV) READBACK_STEP=constraints READBACK_NETLIST=$(1)/$(TOP)_timing.v READBACK_SDC=$(1)/$(TOP)_shift.sdc READBACK_LIBS="$(KIT_LIB_SS)" $(READBACK_RUN))
+	$(call readback_session,$(2),cells,test -s $(1)/$(TOP)_cells.txt && sed -n 's/^\(banned cells\|SLVT share\)/readback: $(TOP)_cells.txt &/p' $(1)/$(TOP)_cells.txt && tail -1 $(1)/$(TOP)_cells.txt | grep -qx PASS)
+	@if [ -s $(2)/failed ]; then \
+	  echo "views-readback: FAIL $$(wc -l < $(2)/failed) of 13 sessions: $$(tr '\n' ' ' < $(2)/failed)"; exit 1; \
+	fi; \
+	echo "views-readback: all 13 sessions passed"
+endef
+
+views-readback:
+	$(call views_readback,$(VIEWS_DIR),$(READBACK_LOGS))
+
+# Show the read-back failing on a copy of the views whose SS parasitics are cut in half
+READBACK_CASE_DIR = $(FLOW_WORK)/case/views_truncated
+
+views-readback-case:
+	@rm -rf $(READBACK_CASE_DIR) && mkdir -p $(READBACK_CASE_DIR)
+	@for file in $(VIEWS_FILES); do ln -s $$file $(READBACK_CASE_DIR)/; done
+	rm $(READBACK_CASE_DIR)/$(TOP)_ss.spef
+	head -c $$(( $$(stat -c %s $(VIEWS_DIR)/$(TOP)_ss.spef) / 2 )) $(VIEWS_DIR)/$(TOP)_ss.spef > $(READBACK_CASE_DIR)/$(TOP)_ss.spef
+	@if ( $(MAKE) --no-print-directory views-readback VIEWS_DIR=$(READBACK_CASE_DIR) READBACK_LOGS=$(READBACK_CASE_DIR)_logs \
+	    > $(READBACK_CASE_DIR).log 2>&1 ); then \
+	  cat $(READBACK_CASE_DIR).log; echo "views-readback-case: FAIL, the truncated SPEF was not caught"; exit 1; \
+	fi
+	@grep 'FAIL' $(READBACK_CASE_DIR).log
+	@if grep -q '^views-readback: FAIL 1 of 13 sessions: spef_ss $$' $(READBACK_CASE_DIR).log; then \
+	  echo "views-readback-case: PASS, the read-back refused the truncated SPEF and passed the rest"; \
+	else \
+	  echo "views-readback-case: FAIL, the read-back did not refuse exactly the truncated SPEF"; exit 1; \
+	fi
