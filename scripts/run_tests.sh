@@ -38,6 +38,8 @@ signoff_step() {
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step cell_report make cell-report
+step cell_report_case make cell-report-case
+step lef_case make check-lef-case
 step placement make place
 step floorplan make check-floorplan
 step equivalence make equivalence NETLIST=build/flow/results/placed.v
