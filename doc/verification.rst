@@ -159,8 +159,19 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
      - utilization, keep-outs, pin sides, SRAM orientations and positions, eight
        chains of equal length, routing layers and the M7 groups (an SRAM turned)
    * - ``make cell-report``
-     - no removed cell in a netlist, and SLVT at most 28% of logic cells (a netlist
-       with a NAND4 and a 0.33-drive cell)
+     - no removed cell in a netlist and, in sign-off, in the final DEF's fill,
+       decap, tap and hold buffers, and SLVT at most 28% of logic cells (a netlist
+       with a NAND4 and a 0.33-drive cell, a DEF with a hold buffer on a 0.33-drive
+       inverter, a DEF line that can't be read)
+   * - ``make check-lef``
+     - no M7 obstruction or pin of the abstract inside a reserved group, the open
+       groups at least a third of the M7 tracks, and full covers on the other
+       routing layers (an abstract with one M7 cover over the block)
+   * - ``make views-readback``
+     - every hand-off view read back in a fresh session: the abstract with each
+       Liberty as a placed macro, both netlists linked on the restricted kit, each
+       SPEF on the timing netlist with every loaded net annotated, each SDC without
+       a warning, and the GDS (a copy of the views with the SS SPEF cut in half)
    * - ``make equivalence``
      - the placed netlist is equal to the RTL with ``scan_en`` held at 0 (an AND
        gate changed to OR)
