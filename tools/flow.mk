@@ -24,6 +24,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
 
 # The stock flow, on the router's binary and the restricted kit. The -o files keep it
@@ -49,7 +50,7 @@ define scan_log
 	fi
 endef
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-case check-floorplan-wire-case layout-picture
+.PHONY: floorplan place cts route eco eco-case final check-floorplan check-floorplan-case check-floorplan-wire-case layout-picture
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -86,10 +87,60 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 	$(call scan_log,$(FLOW_LOGS)/5_*.log)
 
+# ECO on the routed database. It repairs with the flow's margins, routes the changed
+# nets and saves 5_4_eco.odb, or a copy of 5_route.odb when nothing needs repair.
+# ECO_HOLD_MARGIN in ps overrides HOLD_SLACK_MARGIN for this stage alone.
+ECO_HOLD_MARGIN ?=
+ECO_SETTINGS := $(BUILD)/stamps/flow_eco.settings
+ECO_MODES = func $(CURDIR)/constraints/$(TOP)_func.sdc shift $(CURDIR)/constraints/$(TOP)_shift.sdc
+ECO_RUN = ECO_MODES="$(ECO_MODES)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+# Keep the settings in a file of their own, so that the stamp follows their values
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/stamps/flow_eco.sha: $(ECO_SETTINGS)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow_eco,$(ECO_SCRIPTS) $(ECO_SETTINGS))
+	@echo "flow: ECO on the routed database"
+	rm -f $@
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
+	$(call scan_log,$(FLOW_LOGS)/5_4_eco.log)
+	touch $@
+
+# Show the ECO failing on a routed design with M3 blocked over some of its wires
+ECO_CASE_DIR = $(FLOW_WORK)/case/eco_blockage
+
+eco-case: $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(ECO_CASE_DIR)
+	rm -f $(ECO_CASE_DIR)/output.odb
+	ROUTED_ODB=$< CASE_ODB=$(ECO_CASE_DIR)/input.odb $(ROUTER) -exit tests/cases/eco_blockage.tcl > $(ECO_CASE_DIR)/input.log 2>&1 || \
+		{ tail -20 $(ECO_CASE_DIR)/input.log; echo "eco-case: FAIL, no case input"; exit 1; }
+	@grep "eco_blockage:" $(ECO_CASE_DIR)/input.log
+	@if ECO_INPUT=$(ECO_CASE_DIR)/input.odb ECO_OUTPUT=$(ECO_CASE_DIR)/output.odb $(ECO_RUN) \
+		RUN_LOG_NAME_STEM=5_4_eco_case > $(ECO_CASE_DIR)/eco.log 2>&1; then \
+		echo "eco-case: FAIL, the blocked wires were not caught"; exit 1; \
+	elif grep -q "^eco: .*DRC violations [1-9]" $(ECO_CASE_DIR)/eco.log && test ! -e $(ECO_CASE_DIR)/output.odb; then \
+		sed -n '/^eco: summary/,$$p' $(ECO_CASE_DIR)/eco.log | grep "^eco:"; \
+		echo "eco-case: PASS, the ECO refused the blocked wires"; \
+	else \
+		tail -20 $(ECO_CASE_DIR)/eco.log; echo "eco-case: FAIL, the ECO stopped before its checks"; exit 1; \
+	fi
+
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow_final,$(FINAL_SCRIPTS))
-	$(ORFS) do-final do-gds
+# The stock final stage begins with density fill, which only copies 5_route.odb while
+# USE_FILL is off. Put the ECO's database in its place and run the rest.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,flow_final,$(FINAL_SCRIPTS))
+	@fill="$$($(ORFS) print-USE_FILL)" || exit 1; \
+	case "$$fill" in *"USE_FILL: 0"*) ;; *) echo "flow: the final stage skips density fill, but $$fill"; exit 1 ;; esac
+	cp $< $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 	ODB_FILE=$@ DEF_FILE=$(FLOW_WORK)/results/final.def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/6_9_write_def.log 2>&1
 
