@@ -20,7 +20,7 @@ figure() {
   printf '%-34s %s\n' "$name" "$value"
 }
 
-for file in "$logs/5_1_grt.log" "$logs/5_2_route.log" "$reports/6_finish.rpt" "$reports/5_route_drc.rpt"; do
+for file in "$logs/5_1_grt.log" "$logs/5_2_route.log" "$logs/5_4_eco.log" "$reports/6_finish.rpt" "$reports/5_route_drc.rpt"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 echo "run figures: $logs"
@@ -36,4 +36,6 @@ figure "global route tightest area" "$(sed -n 's/.*\[INFO GRT-9011\] Tightest ar
 
 # Detailed route violations, as the last report lists them
 figure "router violations" "$(grep -c 'violation type' "$reports/5_route_drc.rpt" || true)"
+figure "ECO stage" "$(grep -E '^eco: nothing to repair|^eco: +cells added' "$logs/5_4_eco.log" | sed 's/^eco: *//' | tail -1)"
+figure "ECO checks" "$(grep -E '^eco: +placement faults' "$logs/5_4_eco.log" | sed 's/^eco: *//' | tail -1)"
 figure "design area (um2, SRAMs included)" "$(sed -n 's/^Design area \([0-9.]*\) um^2.*/\1/p' "$logs/5_2_route.log" | tail -1)"
