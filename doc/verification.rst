@@ -50,8 +50,10 @@ reply must arrive within 200 cycles, which is the bench's own bound.
        holder, release by a non-owner, and the wrap at 4096
    * - ``+test=config``
      - every register, a seed write refused while a lock is held with a waiter,
-       then accepted with a table clear, enables 0x00 and 0xFE, counters, and
-       configuration opcodes dropped on ports 1 to 3
+       then accepted with a table clear, enables 0x00 and 0xFE, counters,
+       configuration opcodes dropped on ports 1 to 3, and seed writes 0 to 3
+       cycles behind a RELEASE on each bank, timed against its write-back (see
+       `Coverage and mutants`_)
    * - ``+test=errors``
      - a parity error injected through the SRAM model, ERROR on every later request
        to that index, RETRY, LATE and protocol errors, and a parity error on a held
@@ -71,13 +73,12 @@ reply must arrive within 200 cycles, which is the bench's own bound.
        their case file, with colliding addresses built by the inverse hash, and the
        bench's own cases (the two-epoch take-over and an entry freed by LAST)
 
-The twelve runs took 26.3 s together in sign-off's Verilator in the run review-1,
-against the bench budget of 40 s, and 32.7 s on a loaded machine. The twelve runs,
-a second seed of seven of them and six more random seeds also passed in the
-project's four-state simulator on the same RTL and testbench. Its make targets are
-listed in the tools folder's README. The run review-1 measured 3.13 operations per cycle that took
-effect (goal at least 3.0), 3.07 with flow turnover at 0.588 new flows per cycle,
-and 5 cycles from release to grant (limit 9).
+The run review-1 measured 3.13 operations per cycle that took effect (goal at
+least 3.0), 3.07 with flow turnover at 0.588 new flows per cycle, and 5 cycles
+from release to grant (limit 9). The twelve runs, a second seed of seven of them
+and six more random seeds also passed in the project's four-state simulator on the
+RTL and testbench of that run. Its make targets are listed in the tools folder's
+README.
 
 Each round added for findings 11 to 14 of the design review was run on the RTL
 before the change and failed there as the finding predicts. New flows colliding
@@ -99,6 +100,133 @@ every requester is busy: with all four ports sending to one bank, every four
 consecutive replies hold each port once, and with four banks replying to one
 grant port, every four consecutive replies come from four different banks.
 
+Bench run time
+~~~~~~~~~~~~~~
+
+Sign-off gives the twelve runs 40 s together (``seconds`` in the bench section of
+``design.json``), and its coverage and mutant checks repeat them many times. Most
+of the time goes into the slice itself. The modify logic of all eight banks is
+evaluated at every rising edge of ``clk``, gated or not, because it reads
+registers of the ungated clock such as the epoch, so an idle cycle costs nearly as
+much as a busy one. ``+test=model_cases`` must wait for five epoch boundaries of
+65,536 cycles for the case ``retry_across_epochs``, and takes over half of the
+total on its own.
+
+The rest is the testbench's own work, which sign-off's build made expensive. It
+compiles a process with delays, together with every task and function that the
+process calls, into one long function and builds such functions without
+optimisation. The cycle engine therefore runs in blocks triggered by the clock
+edges, which are built like the slice. It drives the inputs and samples the
+outputs at the falling edge, so a cycle takes two time steps instead of four. A
+waiting test is woken only at the cycle it asked for (``step``) or once the slice
+has been quiet for long enough (``wait_quiet``), instead of being resumed in every
+cycle. No stimulus, reply or figure changed, and every run kept its cycle count,
+except ``+test=config``, whose new round added 10,333 cycles.
+
+The table gives each run's time in two sign-off runs of the bench check alone
+(``signoff run signoff/olm_slice.toml --only bench``): bench-0 on commit 95402b8
+and bench-1 with the new engine. It also gives the CPU time of the same two builds
+run back to back on the same load, because the machine is shared and a run's time
+varies by up to a third between repeats (``model_cases`` of bench-1 took 5.5 to
+8.9 s of CPU time in three repeats). In the run review-1 the twelve runs took
+26.3 s, and 32.7 s on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - bench-0 (s)
+     - bench-1 (s)
+     - CPU before (s)
+     - CPU after (s)
+   * - ``workload``
+     - 13,845
+     - 0.97
+     - 0.64
+     - 1.12
+     - 0.70
+   * - ``latency``
+     - 2,075
+     - 0.11
+     - 0.06
+     - 0.09
+     - 0.07
+   * - ``ordering``
+     - 12,213
+     - 0.65
+     - 0.46
+     - 0.60
+     - 0.48
+   * - ``window``
+     - 5,580
+     - 0.73
+     - 0.19
+     - 0.71
+     - 0.25
+   * - ``config``
+     - 24,588, then 34,921
+     - 1.79
+     - 1.76
+     - 1.93
+     - 1.55
+   * - ``errors``
+     - 3,914
+     - 0.15
+     - 0.13
+     - 0.18
+     - 0.12
+   * - ``grant_saturation``
+     - 12,995
+     - 0.95
+     - 0.51
+     - 0.88
+     - 0.55
+   * - ``reset``
+     - 6,202
+     - 0.37
+     - 0.26
+     - 0.42
+     - 0.28
+   * - ``random``, seed 1
+     - 15,259
+     - 1.20
+     - 0.54
+     - 1.09
+     - 0.44
+   * - ``random``, seed 2
+     - 14,819
+     - 0.79
+     - 0.40
+     - 0.95
+     - 0.62
+   * - ``random``, seed 3
+     - 15,346
+     - 1.21
+     - 0.52
+     - 0.87
+     - 0.66
+   * - ``model_cases``
+     - 337,493
+     - 10.70
+     - 6.67
+     - 9.03
+     - 8.22
+   * - Total
+     - 464,329, then 474,662
+     - 19.6
+     - 12.1
+     - 17.9
+     - 13.9
+
+Sign-off reports the total as ``rtl_simulation_s``, and bench-2 below measured
+12.1 s as well. Instruction counts do not
+depend on the load: under callgrind, ``+test=latency`` fell from 402 to 303 million
+instructions and ``+test=window`` from 3,100 to 1,128 million. In
+``+test=latency`` 87% of the instructions are now the slice's own evaluation, and
+``model_cases`` is idle for most of its cycles, so the bench cannot get much faster
+without fewer epoch boundaries in its cases.
+
 Coverage and mutants
 --------------------
 
@@ -109,25 +237,55 @@ caught 29 of 30 mutants drawn over all modules and 19 of 20 in control logic in 
 first draw, and 30 of 30 and 19 of 20 in the second draw
 (``--seed 2``). The rotation checks of ``grant_saturation`` killed the grant
 crossbar's survivor of the second draw (``any_request[3]`` inverted as the update of
-grant port 3's priority). These remain:
+grant port 3's priority).
+
+The run bench-2 (``signoff run signoff/olm_slice.toml --only
+bench,coverage,mutants`` with the new cycle engine and the new round of
+``+test=config``) measured 100% of lines and branches again, and its mutant check
+caught 30 of 30 (one more proved equivalent) and 19 of 20 in the first draw. The
+round of ``+test=config`` that times seed writes against a RELEASE caught the
+former survivor in ``olm_bank`` (mutant 28, ``in_flight`` stuck at 0 in ``idle``
+of bank 6).
+
+That mutant changes no reply, only when the drain of a seed or enable write ends,
+because ``idle`` feeds nothing but the drain. A RELEASE that meets no waiter puts
+no reply into the grant FIFO, so from its read at E3 to its write-back at E6 only
+``in_flight`` keeps its bank from idle. The mutant lets the drained status rise
+at E4 instead of E7, and the drain still waits four cycles, so the live counts
+are read after the RELEASE has changed them and the clear starts after the
+write-back. The write gets the same reply, three cycles sooner. The round
+therefore sends a seed write 0 to 3 cycles behind a RELEASE on each bank and
+requires its CONFIG to come no sooner after the RELEASE's earliest write-back
+than a seed write's CONFIG comes on a quiet slice after the edge at which port 0
+hands the write on. On the RTL every CONFIG came at least 265 cycles after that
+write-back, against 264 needed. On a copy of the RTL with the mutant in every
+bank, every write failed until the run stopped at 20 mismatches (``bank 0: a
+seed write taken 0 cycles after a RELEASE replied 262 cycles after its earliest
+write-back, 2 sooner than on a quiet slice``). The round checks a time that the
+interface leaves open. Its bound rests on the write at E6 in Liger-OLM design,
+section Pipeline, so a change of the bank pipeline must revisit it.
+
+These remain. The second draw was not repeated in bench-2.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``olm_bank``: ``in_flight`` stuck at 0 in ``idle`` (first draw)
-     - ``idle`` only gates the configuration drain, and the drain also waits four
-       cycles with every queue and hash register empty, which covers the two
-       cycles of an operation in flight. A seed write sent 0 to 3 cycles after the
-       last request did not expose it.
-   * - ``olm_req_xbar``: the condition of the round robin's first search stuck at 1
-       (both draws)
-     - In the mutated netlist only the choice of the iteration for port 1 is forced,
-       while the ``found`` flag keeps its true value, so every later iteration that
-       finds a requester still overrides it. The choice therefore changes only when
-       no port requests the bank, and then nothing is enqueued. No test can see it;
-       the check's own proof did not finish on this design.
+   * - ``olm_req_xbar``: the condition of the round robin's first search stuck at 1,
+       in the logic of the winner (both draws, mutant 108 in bench-2)
+     - The choice of one iteration is forced, while the ``found`` flag keeps its
+       own condition, so every later iteration that finds a requester still
+       overrides it. ``make round-robin`` compares the crossbar, the choice as
+       written and the mutated choice over all 64 inputs (four request bits and
+       the two-bit pointer). The crossbar equals the written choice on every
+       input. Sign-off's note does not name the iteration. Forced at port 0 or
+       port 1, the mutant differs on exactly three inputs, those with no request
+       and the pointer on another port, where it picks the forced port instead of
+       the pointer. No bank enqueues then, no hash register is taken and no
+       pointer moves, so no output can show it. Forced at port 2 or 3, it changes
+       8 or 20 choices where a port requests. The check's own proof did not
+       finish on this design.
    * - ``olm_sram_256x128``: ``!scan_en`` stuck at 1 (second draw)
      - set aside by sign-off's rule for a RAM's idle pins in scan mode
 
@@ -172,6 +330,11 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        Liberty as a placed macro, both netlists linked on the restricted kit, each
        SPEF on the timing netlist with every loaded net annotated, each SDC without
        a warning, and the GDS (a copy of the views with the SS SPEF cut in half)
+   * - ``make round-robin``
+     - the request crossbar chooses as its round robin is written for all 64
+       inputs, and the round-robin survivor of the mutant check differs from it
+       only where no port requests (the same condition forcing the ``found`` flag
+       too, ``make round-robin-case``)
    * - ``make equivalence``
      - the placed netlist is equal to the RTL with ``scan_en`` held at 0 (an AND
        gate changed to OR)
