@@ -23,7 +23,7 @@ $(BENCH_CELLS):
 	  printf 'module %s_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);\n  logic enable;\n  always_latch begin\n    if (!CLK) begin\n      enable <= ENA | SE;\n    end\n  end\n  assign GCLK = CLK & enable;\nendmodule\n\n' $$cell >> $@; \
 	done
 
-$(BENCH_BIN): $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_CELLS) $(call stamp,bench,$(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES))
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/verilator \
@@ -89,3 +89,37 @@ sim-poppy-all: $(BENCH_CELLS)
 	done < $(BENCH_DIR)/poppy/plusargs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Round-robin survivor of the request crossbar, compared over all 64 inputs
+ROUND_ROBIN_DIR := $(BENCH_DIR)/round_robin
+ROUND_ROBIN_BIN := $(ROUND_ROBIN_DIR)/verilator/Vround_robin_tb
+ROUND_ROBIN_SOURCES := rtl/olm_pkg.sv rtl/olm_req_xbar.sv tb/round_robin_tb.sv
+ROUND_ROBIN_CASE := tests/cases/round_robin_visible_mutant.args
+
+.PHONY: round-robin round-robin-case
+
+$(ROUND_ROBIN_BIN): $(call stamp,round_robin,$(ROUND_ROBIN_SOURCES))
+	@mkdir -p $(ROUND_ROBIN_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module round_robin_tb -Mdir $(ROUND_ROBIN_DIR)/verilator \
+	  $(ROUND_ROBIN_SOURCES) > $(ROUND_ROBIN_DIR)/verilator.log 2>&1 || (tail -40 $(ROUND_ROBIN_DIR)/verilator.log; exit 1)
+
+# Run the comparison: $(call round_robin,PLUSARGS,LOG)
+define round_robin
+$(ROUND_ROBIN_BIN) $(1) > $(2) 2>&1; status=$$?; \
+grep '^round robin:' $(2); \
+test $$status -eq 0 && grep -qx 'ROUND ROBIN PASS' $(2) && ! grep -q 'ROUND ROBIN FAIL\|%Error' $(2)
+endef
+
+round-robin: $(ROUND_ROBIN_BIN)
+	@$(call round_robin,,$(ROUND_ROBIN_DIR)/survivor.log)
+
+# Show the comparison failing on a mutant that also forces the found flag
+round-robin-case: $(ROUND_ROBIN_BIN)
+	@if ( $(call round_robin,$(shell cat $(ROUND_ROBIN_CASE)),$(ROUND_ROBIN_DIR)/case.log) ); then \
+	  echo "round-robin-case: FAIL, the visible mutant was not caught"; exit 1; \
+	elif ! grep -q 'a port requests, so the mutant enqueues another port' $(ROUND_ROBIN_DIR)/case.log; then \
+	  echo "round-robin-case: FAIL, the comparison stopped without finding the visible choices"; exit 1; \
+	else \
+	  echo "round-robin-case: PASS, the comparison refused the visible mutant"; \
+	fi
