@@ -40,6 +40,7 @@ step synthesis make synth
 step cell_report make cell-report
 step cell_report_case make cell-report-case
 step lef_case make check-lef-case
+step round_robin make round-robin
 step placement make place
 step floorplan make check-floorplan
 step equivalence make equivalence NETLIST=build/flow/results/placed.v
