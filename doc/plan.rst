@@ -428,7 +428,7 @@ Regions
      - 36 um
      - Hash units, both crossbars, configuration
    * - Channel mouths, in the middle band
-     - 
+     - none
      - Each bank's queue, grant FIFO, initialisation and live count
    * - Bank channels
      - 20 um
@@ -488,6 +488,161 @@ The grid uses M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
 only between the reserved groups, and M8 and M9 straps. The M9 straps are the
 block's supply pins (``VDD`` and ``VSS``). Each SRAM joins the grid through M5
 straps laid over its M4 supply rails.
+
+
+Clock tree
+----------
+
+The tree carries ``clk`` from its pin on the north edge to 7,291 sinks: the
+7,283 registers and the eight SRAM clocks. It follows the floorplan. A trunk
+runs down the spine from the pin to the middle band, where the ports, hash
+units, crossbars and configuration are placed, and branches run along the
+band to the two channel mouths, where the bank gates stand. Each gate then
+clocks its own bank. The gates are placed by the floorplan scripts and the
+buffers by the tree builder, whose cells, leaf size, layers and spacing rules
+are set in ``flow/clock_tree.tcl``.
+
+Structure
+~~~~~~~~~
+
+The stages below are those of the run clock-1 (*Clock tree runs*), with the
+delay of each at SS on the path to a bank 0 register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 20 10
+
+   * - Stage
+     - Cell
+     - Place
+     - Drives
+     - Delay at SS (ps)
+   * - Port
+     - none
+     - ``clk`` on the north edge, over the spine
+     - the root
+     - 27
+   * - Root
+     - BUFx16f, LVT
+     - under the pin, at the top of the spine
+     - the trunk, 86 um of M5 down the spine
+     - 33
+   * - Hub
+     - BUFx16f, LVT
+     - in the spine, at the north edge of the band
+     - the branches, 34 um of M6 to each channel mouth
+     - 45
+   * - Mouth buffers
+     - BUFx6f to BUFx16f, LVT
+     - at the channel mouths
+     - the bank gates and the ungated registers
+     - 43
+   * - Bank gate
+     - ICGx3, RVT
+     - at its channel mouth, 3 um into the band
+     - its bank's subtree
+     - 33
+   * - Subtree
+     - BUFx12f and BUFx16f, LVT
+     - among the bank's registers
+     - the leaves, in two levels
+     - 65
+   * - Leaf
+     - BUFx4 to BUFx16f, LVT
+     - among its sinks
+     - up to 32 sinks within 30 um
+     - 41
+
+The tree builder may hang a gate on the hub itself where that is shorter, as
+it did with bank 5's in clock-1, and balances the rest of that branch below
+the gate.
+
+.. list-table:: Branches
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Branch
+     - Sinks
+     - Contents
+   * - Each bank gate
+     - 766
+     - the bank's queue, pipeline, grant FIFO, initialisation counter and
+       live count (765 registers) and its SRAM clock
+   * - Ungated
+     - 1,163
+     - port registers (468), configuration (277), hash units (236), grant
+       crossbar (165), request crossbar (16) and the reset register
+
+Cells
+~~~~~
+
+The buffers are LVT, from BUFx4 to BUFx16f, and the root is a BUFx16f. LVT
+takes about 45 ps off the insertion delay at SS against RVT buffers, which
+lowers the cost of the derate and the hold repair behind the tree. SLVT is
+not used in the tree, since LVT already meets the targets below. The gates are
+the RTL's ``ICGx3`` in RVT, because the restricted list removes the SLVT
+gates and the RTL fixes the cell.
+
+A leaf drives at most 32 sinks within 30 um. At 0.45 fF for each register
+clock pin and about 90 um of wire at 0.17 fF/um, such a leaf carries about
+30 fF, which a BUFx12f drives with an edge of about 37 ps at SS. The 30 um
+keep a leaf inside one region, since a channel is 20 um wide and the band
+36 um high.
+
+Layers and spacing
+~~~~~~~~~~~~~~~~~~
+
+The trunk is routed on M5 down the spine and on M6 along the band. M7 is left
+to the long crossbar nets, which already lose a third of its tracks to the
+reservation, and M4 to the SRAM pins. A net that ends at a gate's clock pin is
+routed on the signal layers like a leaf, so a few of them use M7 between the
+reserved groups (63 um in clock-1). No clock wire enters a reserved group,
+because the reservation's obstructions hold through routing, and ``make
+check-m7`` confirms it on the final layout.
+
+The upper half of the tree's levels and the eight gate outputs are routed with
+twice the layer's spacing at the normal width. In clock-1 these are 16 nets,
+the trunk, the branches to the channel mouths and the gate outputs, so the
+rule costs few tracks at the mouths.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 17 55
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Insertion delay at SS
+     - at most 300 ps
+     - The 5% derate on each side costs 10% of the clock path below the point
+       where launch and capture part. For paths that part near the root this
+       must stay inside the 35 ps setup uncertainty, with 5 ps left for
+       routing.
+   * - Spread of arrivals over all sinks, at every corner
+     - at most 30 ps
+     - Sign-off allows each port register 5% of the period (59 ps) from the
+       mean arrival. A spread of half of that keeps every register inside it
+       with room for routing.
+   * - Mean of each gated branch against the ungated registers
+     - within 15 ps
+     - An offset moves every path between the bank and the crossbars by the
+       same amount, so it gets half of the spread.
+   * - Clock slew at register pins
+     - at most 45 ps at SS
+     - The leaves aim at 38 ps, the libraries' pace. Sign-off's limit is
+       60 ps at TT.
+
+The project's clock check (``make check-clocks``) enforces the looser limits
+of 118 ps of skew, 350 ps of insertion delay and 54 ps of branch offset. Read
+its figures against this table after every layout change.
+
+Each gate's clock pin sees the clock about 145 ps into the tree at SS, while
+the registers that drive its enable are clocked at the leaves, about 285 ps in.
+The enable path therefore loses about 140 ps of the period. It is a few gates
+of logic, and the worst gate enable had 167 ps of setup slack in clock-1.
 
 
 Budgets

@@ -62,7 +62,9 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 
-# Clock tree. Timing is repaired after the SDC is read again behind the tree.
+# Clock tree. The cells, clustering, layers and spacing rules of the tree are set in
+# clock_tree.tcl. Timing is repaired after the SDC is read again behind the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)post_cts.tcl
 export OLM_SDC_FILE = $(SDC_FILE)
