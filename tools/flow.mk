@@ -23,7 +23,7 @@ endif
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
-CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
+CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
 
