@@ -174,8 +174,8 @@ The walk fails the stage if it finds fewer than 100 nets, because it first
 missed the ``CKINVDCx16`` inverters that placement had put into the tree and
 kept only 2 nets. With the tree kept, the layout of clock-1's placement went
 through the ECO stage, which found hold at FF 1.6 ps under the 10 ps margin
-after routing and added 823 hold buffers (Liger-OLM ECO runs describe the
-stage). The flow's run figures then read::
+after routing and added 823 hold buffers (the stage is described in ECO
+runs). The flow's run figures then read::
 
    setup WNS, slow corner (ps)        49.58
    hold slack, fast corner (ps)       15.50
