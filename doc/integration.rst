@@ -204,11 +204,11 @@ and ``VSS`` at x 5.08 to 145.08 um every 20 um (8 straps). M8 and M9 carry
 supplies only. Connect the chip's grid to every strap.
 
 The specification allows 3% of static IR drop per rail. The block's own drop,
-fed at its M9 pins with ideal supplies, is 0.76% (run review-1), so the chip's
-grid may take the rest down to the M9 pins. The drop is computed with each SRAM
-at 5 mW (40 mW for the eight, an estimate from the specification, since the
-SRAM model carries no power), and the whole block at 77.1 mW at TT from the
-workload run's activity.
+fed at its M9 pins with ideal supplies, is 0.70% (4.9 mV, run release-1.0), so
+the chip's grid may take the rest, 2.3%, down to the M9 pins. The block draws
+76.9 mW at TT with the workload run's activity, of which sign-off puts 58.3 mW
+in the eight SRAMs, from their Liberty and the specification's 5 mW for each.
+Both SRAM figures are estimates, since the SRAM has only a typical view.
 
 
 Clock, modes and scan
@@ -221,11 +221,15 @@ exclusive and are told apart by ``scan_en``, which the constraints hold by
 case analysis (0 in ``func``, 1 in ``shift``). Keep ``scan_en`` low in
 functional operation.
 
-Scan is full. The flip-flops are muxed scan flops stitched into eight chains
-of about 911 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The scan
-flops have only an inverted output, so a chain may invert the pattern that
-is shifted through it. Section Hand-off views names the simulation that
-flushes every chain.
+Scan is full. The 7,283 flip-flops are muxed scan flops stitched into eight
+chains, from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an
+inverted output, so a chain may invert the pattern that is shifted through it.
+In run release-1.0 chains 2, 5 and 7 hold 911 flops and invert, and the other
+five hold 910 and do not. The stitch follows the placement, so a new layout can
+change both. Shift at 100 MHz with ``scan_en`` high. The shift mode has 6.5 ns
+of setup slack at SS. ``make scan-sim`` flushes a pattern through every chain
+of the final netlist and traces each chain's inversion (Verification, section
+Project checks).
 
 
 Reset

@@ -3,16 +3,16 @@ olm_slice,bench_new_flows_per_cycle,0.588
 olm_slice,bench_ops_per_cycle,3.13
 olm_slice,bench_release_grant_cycles,5
 olm_slice,bench_turnover_ops_per_cycle,3.07
-olm_slice,cell_area_um2,5738.73
+olm_slice,cell_area_um2,5696.46
 olm_slice,core_area_um2,29760.7
 olm_slice,die_area_um2,30521.2
 olm_slice,die_aspect,1.39416
 olm_slice,excepted_endpoints,0
 olm_slice,exceptions,2
-olm_slice,hold_slack_ns,0.012805
+olm_slice,hold_slack_ns,0.014666
 olm_slice,period_ns,1.1765
-olm_slice,power_mw,77.115
-olm_slice,setup_slack_ns,0.095112
+olm_slice,power_mw,76.8865
+olm_slice,setup_slack_ns,0.060096
 olm_slice,synth_cells,36251
 olm_slice,timed_endpoints,31636
-olm_slice,wire_length_um,445152
+olm_slice,wire_length_um,448021

@@ -233,6 +233,203 @@ new RTL at 3.13 on average, against 3.14 with the read rule of the old FIFO
 The two survivors are those of freeze-3 (Verification, section Coverage and
 mutants).
 
+closure-0: ECO stage and hand-off views on the review-1 layout
+--------------------------------------------------------------
+
+``make signoff`` on commit ea4d99a rebuilt the review-1 layout with the ECO
+stage between routing and the final stage, wrote the new views and read each
+one back. The ECO stage found nothing under its margins and saved the routed
+database unchanged, so every layout figure equals review-1's. The run passed
+29 checks, the die-area goal among the five goals, and compared its figures
+with ``runs/signoff.csv``::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the project's own passed, the LEF check and the read-back of the
+views among them.
+
+release-1.0: the release run
+----------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` ran on a clean clone of commit
+62c58cd with an empty ``build/``, at 8 threads for synthesis, layout and
+sign-off. It took 24.6 minutes from synthesis to the last check. The layout
+carries the planned clock tree with the scan-enable tree kept out of repair
+(Clock tree runs, section clock-2), and the ECO stage added 823 hold buffers
+where hold at FF was 1.6 ps under its 10 ps margin after routing (ECO runs).
+The figures were recorded with ``--record``, because setup slack moved by more
+than 2%. The sign-off report reads::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  crossings    2 of 2 items passed, 234 s
+   PASS  lvs          7 of 7 items passed, 258 s
+   PASS  parasitics   3 of 3 items passed, 311 s
+   PASS  electrical   13 of 13 items passed, 311 s
+   PASS  slack        36 of 36 items passed, 313 s
+   PASS  corners      11 of 11 items passed, 313 s
+   PASS  macros       7 of 7 items passed, 361 s
+   PASS  rtl          6 of 6 items passed, 362 s
+   PASS  coverage     3 of 3 items passed, 419 s
+   PASS  routing      6 of 6 items passed, 652 s
+   PASS  power        3 of 3 items passed, 692 s
+   PASS  bench        15 of 15 items passed, 697 s
+   PASS  ir           2 of 2 items passed, 818 s
+   PASS  exceptions   3 of 3 items passed, 856 s
+   PASS  constrained  19 of 19 items passed, 857 s
+   PASS  clocks       10 of 10 items passed, 857 s
+   PASS  sdc          20 of 20 items passed, 857 s
+   PASS  gatesim      24 of 24 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 1029 s
+   PASS  mutants      2 of 2 items passed, 1064 s
+           note: survivor 108 (control): rtl/olm_req_xbar.sv:32: '!found && requests[p] && 2'(p) > last' stuck at 1 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own steps of ``make signoff`` all passed::
+
+   signoff: views PASS
+   signoff: signoff-run PASS
+   signoff: scan-sim PASS
+   signoff: xcheck PASS
+   signoff: check-clocks PASS
+   signoff: check-m7 PASS
+   signoff: cell-report PASS
+   signoff: check-floorplan PASS
+   signoff: run-figures PASS
+   signoff: PASS
+
+Their main lines::
+
+   check_lef: pass none of 24 M7 rectangles lies in a reserved group
+   check_lef: pass the open groups hold 775 of 2311 M7 tracks (0.335)
+   check_lef: pass M1, M2, M3, M4, M5, M6, M8, M9 covered over the whole block
+   views-readback: all 13 sessions passed
+   scan_shift: 8 chains, 7283 scan flops, longest chain 911
+   scan_shift: chain 2, 911 flops, inverting, 976 bits checked, 0 wrong
+   xcheck: netlist PASS, RTL PASS
+   check_clocks: pass 7291 registers and SRAMs, insertion 280.4 to 294.0 ps, mean 285.4 ps, skew 13.6 ps
+   check_clocks: pass 7291 registers and SRAMs, insertion 159.0 to 173.9 ps, mean 165.2 ps, skew 14.9 ps
+   check_m7: pass none of 14715 M7 shapes lies inside a reserved group
+   check_m7: pass the groups keep 776 of 2312 M7 tracks (0.336)
+   global route overflow (tracks)     10
+   router violations                  0
+   ECO stage                          cells added 823, resized 0, moved 0
+
+Chains 2, 5 and 7 (911 flops) invert, and the other five (910 flops) do not.
+
+The cell report read the final netlist and the final DEF's 117,666 components,
+which hold the same logic cells, and found no removed cell among them::
+
+   logic cells 44362 (LVT 2351, RVT 41546, SLVT 465)
+   fill, decap and tap cells 73296
+   fill 25646
+   decap 40734
+   tap 6916
+     TAPCELL_ASAP7_75t_R: 6916
+   hold buffers 3802
+     HB1xp67_ASAP7_75t_R: 3762
+     HB2xp67_ASAP7_75t_R: 38
+     HB3xp67_ASAP7_75t_R: 2
+   repair buffers 3692
+   port buffers 371
+   clock tree buffers 424
+   other instance fakeram_256x128: 8
+   banned cells 0
+   SLVT share 1.05% (limit 28%)
+   PASS
+
+The fill cells are ``FILLER`` and ``FILLERxp5`` and the decap cells ``DECAPx1``
+to ``DECAPx10``, each in LVT, RVT and SLVT. None of them, and no hold, repair,
+port or clock-tree buffer, is on the removed list.
+
+``make views`` wrote these views into ``build/views`` and read each one back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+   * - ``olm_slice.gds``
+     - 68,392,858
+   * - ``olm_slice.lef``
+     - 66,339
+   * - ``olm_slice_timing.v``
+     - 5,364,974
+   * - ``olm_slice_lvs.v``
+     - 11,551,819
+   * - ``olm_slice_ss.spef``, ``olm_slice_tt.spef``, ``olm_slice_ff.spef``
+     - 85,470,985 each
+   * - ``olm_slice_ss.lib``
+     - 1,030,974
+   * - ``olm_slice_tt.lib``
+     - 1,022,587
+   * - ``olm_slice_ff.lib``
+     - 1,040,717
+   * - ``olm_slice_func.sdc``
+     - 209,045
+   * - ``olm_slice_shift.sdc``
+     - 209,460
+   * - ``olm_slice_cells.txt``
+     - 2,632
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - review-1
+     - release-1.0
+   * - Setup slack, SS (ps)
+     - +95.1
+     - +60.1
+   * - Hold slack, FF (ps)
+     - +12.8
+     - +14.7
+   * - Scan shift setup slack, SS (ps)
+     - +6,546
+     - +6,518
+   * - Clock skew at SS, project check (ps)
+     - 22.4
+     - 13.6
+   * - Clock insertion at SS, project check (ps)
+     - 321.0 to 343.4
+     - 280.4 to 294.0
+   * - Hold buffers in the final netlist
+     - 3,310
+     - 3,802
+   * - Global route overflow (tracks)
+     - 23
+     - 10
+   * - Power, TT, workload (mW)
+     - 77.1
+     - 76.9
+   * - Static IR drop
+     - 0.76%
+     - 0.70%
+   * - Cell area (um2)
+     - 5,739
+     - 5,696
+   * - SLVT share of the final netlist
+     - 0.33%
+     - 1.05%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Bench time, twelve runs (s)
+     - 26.3
+     - 15.4
+
+The bench time is sign-off's ``rtl_simulation_s``, measured while the rest of
+the run shared the machine.
+
 Not judged or estimated
 -----------------------
 
@@ -247,3 +444,8 @@ Not judged or estimated
   rules that stock blocks break too, and were not judged.
 * Equivalence and the RTL comparison hold ``scan_en`` at 0; shift mode is covered
   by the scan shift simulation only.
+* The three SPEF views of release-1.0 are equal, because the kit has one set of
+  RC rules, and sign-off times its slow and fast corners on one extraction too.
+* The GDS view holds the SRAMs as empty cells, since the kit has no SRAM layout.
+* Flat timing with a chip top, and the block's Liberty against its own layout,
+  were not run.
