@@ -265,7 +265,12 @@ write-back, 2 sooner than on a quiet slice``). The round checks a time that the
 interface leaves open. Its bound rests on the write at E6 in Liger-OLM design,
 section Pipeline, so a change of the bank pipeline must revisit it.
 
-These remain. The second draw was not repeated in bench-2.
+The release run release-1.0 (Sign-off runs, section release-1.0) measured 100%
+of lines and branches and caught 30 of 30 and 19 of 20, with survivor 108 alone,
+and its twelve bench runs took 15.4 s while the rest of the run shared the
+machine.
+
+These remain. The second draw was not repeated in bench-2 or release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +363,9 @@ reasoning, and are not fixed:
   so the split of finding 8 of the design review is met only in part.
 * Every timing and power figure that involves an SRAM rests on its typical-only
   Liberty and is an estimate.
+* The round of ``+test=config`` that catches the ``in_flight`` mutant checks a
+  reply time that the interface leaves open, with a bound taken from the bank
+  pipeline. A change of that pipeline can fail it without a fault at the ports.
+* The request crossbar's round-robin survivor is shown invisible at the ports by
+  an exhaustive comparison of the written choice, not by a proof of the mutated
+  netlist, and sign-off does not say which loop iteration it forced.
