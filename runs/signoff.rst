@@ -430,6 +430,22 @@ port or clock-tree buffer, is on the removed list.
 The bench time is sign-off's ``rtl_simulation_s``, measured while the rest of
 the run shared the machine.
 
+release-1.0 repeated on the closing records
+-------------------------------------------
+
+``make signoff``, without ``--record``, ran once more on a clean clone of commit
+7f4dd22, which adds only the records and documents of release-1.0 to 62c58cd,
+with an empty ``build/``. It took 23.3 minutes and rebuilt the same layout (823
+ECO hold buffers, 10 tracks of overflow), and every figure equalled the record::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=5696.5 wire_length_um=4.4802e+05 power_mw=76.887 period_ns=1.1765 setup_slack_ns=0.060096 hold_slack_ns=0.014666 ...
+
+Every step of the project's own passed again, the LEF check and the read-back of
+all 13 view sessions among them.
+
 Not judged or estimated
 -----------------------
 
