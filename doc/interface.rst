@@ -472,6 +472,11 @@ register is ``address[23:16]`` and its write data ``address[15:0]``.
      - Sets the mask to data[7:0] after drain, check and clear, then CONFIG.
        data[15:8] is ignored.
      - {0x00, mask}
+   * - 0x03
+     - BANK_STATUS (from release 1.1)
+     - 0x0000
+     - Read-only, so a write is taken as one to an unknown register
+     - {live, poisoned}, one bit a bank
    * - 0x04
      - PARITY_COUNT
      - 0x0000
@@ -495,8 +500,9 @@ register is ``address[23:16]`` and its write data ``address[15:0]``.
 
 A read replies CONFIG with the register's value. An accepted write replies
 CONFIG with the request's data field [15:0] echoed. A read or write of any
-other register replies ERROR with the request's thread and sequence and adds
-one to the protocol counter. A staged low seed half is not visible, and it
+other register, and a write to BANK_STATUS, replies ERROR with the request's
+thread and sequence and adds one to the protocol counter. In release 1.0,
+0x03 is an unknown register for reads too. A staged low seed half is not visible, and it
 stays staged until a SEED_HI write is accepted.
 
 A SEED_HI or BANK_ENABLE write moves every lock to another entry, so it runs
@@ -533,6 +539,68 @@ seed or enable write is the way to clear poisoned entries without a reset.
 Note that the check then cannot see a real live entry in such a bank, so the
 rule that software writes these registers only with no packet in flight
 matters most there.
+
+
+Bank status
+-----------
+
+BANK_STATUS lets software see which banks hold a poisoned entry, and which
+have live entries, before it writes SEED_HI or BANK_ENABLE. It exists from
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - [7:0]
+     - Bit ``b`` is bank ``b``'s poisoned flag
+   * - [15:8]
+     - Bit ``8+b`` is set when bank ``b``'s live count is above zero
+
+A read returns the flags as they stand in the cycle in which the
+configuration registers take the read from the head of port 0's buffer. That
+cycle lies after the edge that accepts the read and before the edge that sets
+its reply. A lock operation's change to the flags is in place by the edge that
+sets its reply, and an operation without a reply changes them when it takes
+effect (see `Latency`_). A read accepted after the slice was quiet therefore
+returns exactly the flags that the operations before it left. A disabled bank
+keeps its flags and they are read as usual.
+
+The flags meet other events as follows.
+
+Traffic
+   A flag that an operation changes between the read's acceptance and its
+   reply may be read either way. A flag that no operation changes in that
+   time is read as it stands.
+
+Parity error
+   The bank's poisoned flag is set by the edge that sets the parity error's
+   ERROR reply. If the entry was live, its live bit stays set as well, because
+   the live count is not corrected, and both bits stay until the bank's
+   clear or a reset.
+
+Seed or enable write
+   A read behind a SEED_HI or BANK_ENABLE write on port 0 waits until the
+   write has replied, so it never sees the drain, check or clear part-way. A
+   refused write changes no flag, so the read returns the flags that the
+   drained traffic left. An accepted write clears both bits of every enabled
+   bank. A disabled bank keeps its bits. A read ahead of the write is taken
+   before the drain starts.
+
+Reset
+   Reset clears every flag. A read sent in the first cycle after reset ends
+   waits until ready rises and then replies CONFIG with 0x0000.
+
+Write
+   A write to BANK_STATUS replies ERROR with the request's thread and sequence,
+   adds one to the protocol counter and changes nothing.
+
+Read the register before a seed or enable write. A bank whose poisoned bit is
+set is left out of the write's live check. Its live bit is then set if it has
+a live entry or if the poisoned entry was live when the parity error was
+found, and the register cannot tell the two apart.
 
 
 Counters

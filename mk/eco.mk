@@ -1,0 +1,40 @@
+# Release 1.1: the BANK_STATUS change, applied to a copy of the sources
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DESIGN)
+
+# Copy the sources, apply the patches in name order, and point the copy's
+# design file at the patched files. rtl/ and tb/ are never written.
+$(ECO_DESIGN): $(call stamp,eco_source,design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES))
+	@echo "eco: applying $(ECO_PATCHES) to a copy in $(ECO_SRC)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $@
+
+# Endpoints of the changed modules are proved equal or changed, one by one
+ECO_MODULE_PREFIXES := u_config.
+ECO_PATCH := $(ECO_DIR)/patch/cones.tcl
+ECO_ESTIMATE := $(ECO_DIR)/patch/estimate.txt
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH)
+
+# Compare the routed 1.0 netlist with the patched one, and write the cells, endpoints
+# and sweep of the layout patch with the estimate of its size. The layout's variables
+# are set in a later include, hence the second expansion.
+.SECONDEXPANSION:
+$(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_patch,scripts/eco_cones.py mk/eco.mk)
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --liberty $(KIT_LIB_SS) --before $(FINAL_NETLIST) \
+		--after $(BUILD)/eco/synth/$(TOP).v --exact $(ECO_MODULE_PREFIXES) --tcl $@ --report $(ECO_ESTIMATE)
