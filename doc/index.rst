@@ -15,3 +15,4 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    design_review
    model_check
    verification
+   release_1_1

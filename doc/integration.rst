@@ -206,9 +206,40 @@ supplies only. Connect the chip's grid to every strap.
 The specification allows 3% of static IR drop per rail. The block's own drop,
 fed at its M9 pins with ideal supplies, is 0.70% (4.9 mV, run release-1.0), so
 the chip's grid may take the rest, 2.3%, down to the M9 pins. The block draws
-76.9 mW at TT with the workload run's activity, of which sign-off puts 58.3 mW
-in the eight SRAMs, from their Liberty and the specification's 5 mW for each.
-Both SRAM figures are estimates, since the SRAM has only a typical view.
+76.9 mW at TT with the workload run's activity. Of that, sign-off puts 58.3 mW
+in the eight SRAMs, because it adds the specification's 5 mW for each SRAM to
+the power that the SRAM's Liberty gives. The IR figure is therefore taken at
+about 7.3 mW for each SRAM, above the specification's 5 mW. Both SRAM figures
+are estimates, since the SRAM has only a typical view.
+
+
+SRAM timing margins
+-------------------
+
+Every arc of the SRAM comes from its typical-only Liberty, with the 10% derate
+of the constraints on top of the 5% OCV. The worst setup path of the block is
+an SRAM read into a bank register, so set a real SRAM model against these
+figures, taken at SS from the release 1.0 views with ``make sram-margins``.
+They are not a sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 14 30
+
+   * - Path
+     - Worst in release 1.0
+     - Slack
+     - Room in the SRAM's figure
+   * - Launched at an SRAM
+     - ``g_bank[2]`` read data bit 40 into the bank's grant FIFO count
+     - +60.1 ps
+     - Clock-to-output 239.8 ps with the derate (218.0 ps in the Liberty) may
+       grow by 60.1 ps, or 25%
+   * - Captured at an SRAM
+     - ``g_bank[3]`` address bit 1 from the bank's table initialisation
+     - +195.3 ps
+     - Input setup of 50.0 ps may grow by 195.3 ps, to about 4.9 times its
+       value
 
 
 Clock, modes and scan
@@ -330,6 +361,11 @@ and write SEED_HI (the seed may keep its value) to clear the poisoned entries.
 The slice does not check the live count of a bank that holds a poisoned
 entry, so it accepts that write even though the poisoned entry was live. The
 error counters can be read and written at any time.
+
+From release 1.1, read BANK_STATUS (0x03) first. Its low byte shows which
+banks hold a poisoned entry, and its high byte which banks have a live entry,
+a poisoned bank's live bit included. A seed or enable write clears the bits of
+every enabled bank.
 
 
 Hand-off views

@@ -10,16 +10,20 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 eco-source: $(ECO_DESIGN)
 
 # Copy the sources, apply the patches in name order, and point the copy's
-# design file at the patched files. rtl/ and tb/ are never written.
+# design file at the patched files. rtl/ and tb/ are never written. Only files
+# whose content changed are replaced, so that later steps follow content, and the
+# step runs again, at no cost, until the design file itself changes.
 $(ECO_DESIGN): $(call stamp,eco_source,design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES))
 	@echo "eco: applying $(ECO_PATCHES) to a copy in $(ECO_SRC)"
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	  patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
 	done
-	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $@
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC).new/design.json
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 
 # Endpoints of the changed modules are proved equal or changed, one by one
 ECO_MODULE_PREFIXES := u_config.

@@ -8,7 +8,15 @@ SIGNOFF_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-re
 SIGNOFF_FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 SIGNOFF_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run))
 
-.PHONY: signoff signoff-run
+# Release 1.1, signed off on its ECO layout with the same own checks, its views
+# in a folder of their own and its figures from the ECO stages
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_1_1.toml
+SIGNOFF_ECO_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan eco-figures
+SIGNOFF_ECO_SETTINGS = FLOW_WORK=$(ECO_FLOW_WORK) CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(CURDIR)/$(ECO_DIR)/views \
+	RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1_1 \
+	SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_1_1.log -o $(ECO_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-run release
 
 # Build every stage to GDS, then run each step even after one fails, and repeat
 # the results below the long sign-off report. The configuration names the layout
@@ -18,10 +26,16 @@ signoff:
 	  echo "signoff: FAIL the configuration reads $(SIGNOFF_FLOW_WORK), not $(FLOW_WORK)"; exit 1; \
 	fi
 	$(MAKE) --no-print-directory final
-	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) 2>&1 | \
+	$(MAKE) --no-print-directory eco-final
+	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
+	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
+
+# The same run with the release bars, under which nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"
 
 # One step on the final netlist and DEF, which also gives the cell report the fill, decap and tap cells
 signoff-step-%:
@@ -32,6 +46,16 @@ signoff-step-%:
 	  echo "signoff: $* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
 	fi
 
+# One step of release 1.1 on its final netlist and DEF
+signoff-eco-step-%:
+	@echo "signoff: make $* for release 1.1"
+	@if $(MAKE) --no-print-directory $* $(SIGNOFF_ECO_SETTINGS) NETLIST=$(ECO_RESULTS)/6_final.v \
+	    CELL_DEF=$(ECO_FLOW_WORK)/results/final.def FLOORPLAN_DEF=$(ECO_FLOW_WORK)/results/final.def; then \
+	  echo "signoff: 1.1-$* PASS$(SIGNOFF_DRY_RUN)"; \
+	else \
+	  echo "signoff: 1.1-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
+	fi
+
 # The whole sign-off run, which passes only on its last line SIGNOFF PASS (OPEN and PARTIAL exit 0)
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_LOG))
@@ -39,3 +63,12 @@ signoff-run:
 	@verdict="$$(tail -1 $(SIGNOFF_LOG))"; \
 	echo "signoff: the run ended with $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+
+# SRAM path margins at SS from a layout's views: make sram-margins [VIEWS_DIR=build/eco/views]
+.PHONY: sram-margins
+
+sram-margins:
+	@MARGIN_LIBS="$(KIT_LIB_SS)" MARGIN_NETLIST=$(VIEWS_DIR)/$(TOP)_timing.v MARGIN_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef \
+	  MARGIN_SDC=constraints/$(TOP)_func.sdc sta -no_splash -exit scripts/sram_margins.tcl > $(BUILD)/sram_margins.log 2>&1; \
+	status=$$?; grep -E '^sram_margins:|Error' $(BUILD)/sram_margins.log; \
+	test $$status -eq 0 && grep -q '^sram_margins: capture slack' $(BUILD)/sram_margins.log

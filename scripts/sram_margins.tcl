@@ -30,3 +30,17 @@ puts "sram_margins: launched at an SRAM"
 report_checks -path_delay max -from $srams -format full_clock_expanded -fields {slew cap} -digits 1
 puts "sram_margins: captured at an SRAM"
 report_checks -path_delay max -to $inputs -format full_clock_expanded -fields {slew cap} -digits 1
+
+# Margins: how far the SRAM's clock-to-output and setup may grow before slack 0
+set launch [lindex [find_timing_paths -path_delay max -from $srams] 0]
+set slack [get_property $launch slack]
+set read_pin [get_property [lindex [get_property $launch points] 0] pin]
+set clock_pin [get_pins -of_objects [get_cells -of_objects $read_pin] -filter "lib_pin_name == clk"]
+set clock_to_output [expr {[get_property [lindex [get_property $launch points] 0] arrival] - [get_property $clock_pin arrival_max_rise]}]
+puts [format "sram_margins: launch slack %.1f ps from %s, SRAM clock-to-output %.1f ps derated, may grow by %.1f ps (%.0f%%)" \
+  $slack [get_full_name $read_pin] $clock_to_output $slack [expr {100.0 * $slack / $clock_to_output}]]
+
+set capture [lindex [find_timing_paths -path_delay max -to $inputs] 0]
+set slack [get_property $capture slack]
+puts [format "sram_margins: capture slack %.1f ps at %s, the SRAM's setup may grow by as much" \
+  $slack [get_full_name [get_property $capture endpoint]]]
