@@ -8,12 +8,16 @@ ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 # The 1.0 script and settings, on the patched sources
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN) $(KIT_DONE) $(call stamp,eco_synth,$(SYNTH_INPUTS) $(ECO_PATCHES))
+# The stamp reads the patched copy, which is written before it, so a change to
+# the testbench alone does not synthesize again
+$(ECO_SYNTH_DIR)/$(TOP).v: $(KIT_DONE) $(call stamp,eco_synth,$(SYNTH_SDC) tools/synth.tcl $(ECO_RTL_FILES))
 	@echo "synth: release 1.1 sources in $(ECO_SRC), $(SYNTH_THREADS) threads"
 	@mkdir -p $(ECO_SYNTH_DIR)
 	set -o pipefail; $(call synth_env,$(ECO_SYNTH_DIR),) SYNTH_RTL="$(ECO_RTL_FILES)" \
 		gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	set -o pipefail; python3 scripts/cell_report.py --max-slvt 28 $@ | tee $(ECO_SYNTH_DIR)/cell_report.txt
+
+$(BUILD)/stamps/eco_synth.sha: $(ECO_DESIGN)
 
 # Release 1.1 layout: the functional patch on the routed 1.0 database, then the
 # timing ECO stage of 1.0 on the result, the final stage and GDS
@@ -26,7 +30,8 @@ ECO_ORFS = $(subst $(FLOW_WORK),$(ECO_FLOW_WORK),$(ORFS))
 
 eco-layout: $(ECO_RESULTS)/5_6_repair.odb
 
-$(ECO_RESULTS)/5_5_functional_eco.odb: $(FLOW_RESULTS)/5_4_eco.odb $(ECO_PATCH) $(call stamp,eco_functional,flow/config.mk flow/functional_eco.tcl $(ECO_PATCH))
+# The patch is read by content, through the stamp
+$(ECO_RESULTS)/5_5_functional_eco.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,eco_functional,flow/config.mk flow/functional_eco.tcl $(ECO_PATCH))
 	@echo "flow: functional ECO of release 1.1 on $<"
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $@
@@ -34,6 +39,8 @@ $(ECO_RESULTS)/5_5_functional_eco.odb: $(FLOW_RESULTS)/5_4_eco.odb $(ECO_PATCH) 
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco
 	$(call scan_log,$(ECO_LOGS)/5_5_functional_eco.log)
 	touch $@
+
+$(BUILD)/stamps/eco_functional.sha: $(ECO_PATCH)
 
 $(ECO_RESULTS)/5_6_repair.odb: $(ECO_RESULTS)/5_5_functional_eco.odb $(call stamp,eco_repair,$(ECO_SCRIPTS))
 	@echo "flow: timing repair of release 1.1"
@@ -53,7 +60,17 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_6_repair.odb $(call stamp,eco_final
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FLOW_WORK)/results/final.gds
 	ODB_FILE=$@ DEF_FILE=$(ECO_FLOW_WORK)/results/final.def $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ECO_LOGS)/6_9_write_def.log 2>&1
 
+# A step of the release 1.1 sign-off runs with FLOW_WORK set to the ECO's, which
+# makes this rule the 1.0 flow's own
+ifneq ($(FLOW_WORK),$(ECO_FLOW_WORK))
 $(ECO_FLOW_WORK)/results/final.def: $(ECO_RESULTS)/6_final.odb ;
+endif
 
 # The 1.0 final stage writes the routed netlist beside its database
 $(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.odb ;
+
+# Figures of the runs table from the ECO stages' logs and the final report
+.PHONY: eco-figures
+
+eco-figures: $(ECO_RESULTS)/6_final.odb
+	tools/eco_figures.sh $(ECO_LOGS) $(ECO_FLOW_WORK)/reports/asap7/$(TOP)/base
