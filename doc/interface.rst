@@ -501,8 +501,8 @@ register is ``address[23:16]`` and its write data ``address[15:0]``.
 A read replies CONFIG with the register's value. An accepted write replies
 CONFIG with the request's data field [15:0] echoed. A read or write of any
 other register, and a write to BANK_STATUS, replies ERROR with the request's
-thread and sequence and adds one to the protocol counter. In release 1.0,
-0x03 is an unknown register for reads too. A staged low seed half is not visible, and it
+thread and sequence and adds one to the protocol counter. Release 1.0 has no
+BANK_STATUS, so a read of 0x03 gives ERROR there. A staged low seed half is not visible, and it
 stays staged until a SEED_HI write is accepted.
 
 A SEED_HI or BANK_ENABLE write moves every lock to another entry, so it runs

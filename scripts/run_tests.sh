@@ -36,6 +36,12 @@ signoff_step() {
 }
 
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+
+# Release 1.1: the patched bench, coverage and mutants on a patched copy
+step eco_source make eco-source
+config=signoff/olm_slice_1_1.toml
+step eco_function signoff_step build/signoff/ci_eco_function --only lock,design,bench,coverage,mutants
+config=signoff/olm_slice.toml
 step synthesis make synth
 step cell_report make cell-report
 step cell_report_case make cell-report-case
