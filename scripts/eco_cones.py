@@ -341,6 +341,32 @@ def leaf_values(seed):
     return value
 
 
+# Ask the SMT solver whether each pair of nets, new and frozen, can differ from
+# the same leaves: unsat means equal
+def prove(pairs, before, after, solver, path):
+    lines = ["(set-option :timeout 60000)"]
+    for net_after, net_before in pairs:
+        cone_leaves = {}
+        cone_lines = []
+        root_before = before.smt_cone(net_before, "b", cone_leaves, cone_lines)
+        root_after = after.smt_cone(net_after, "a", cone_leaves, cone_lines)
+        lines.append("(push 1)")
+        lines.extend(f"(declare-const {name} Bool)" for name in cone_leaves.values())
+        lines.extend(cone_lines)
+        lines.append(f"(assert (not (= {root_before} {root_after})))")
+        lines.append("(check-sat)")
+        lines.append("(pop 1)")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    if not pairs:
+        return []
+    result = subprocess.run([solver, "-smt2", path], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs):
+        sys.exit(f"eco_cones: FAIL the solver gave {len(answers)} answers for {len(pairs)} pairs: {result.stderr[-300:]}")
+    return answers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -388,31 +414,11 @@ def main():
             changed.append(point)
 
     # Prove or refute each endpoint of the changed modules with the SMT solver
-    lines = ["(set-option :timeout 60000)"]
-    for point in to_prove:
-        cone_leaves = {}
-        cone_lines = []
-        root_before = before.smt_cone(points_before[point], "b", cone_leaves, cone_lines)
-        root_after = after.smt_cone(points_after[point], "a", cone_leaves, cone_lines)
-        lines.append("(push 1)")
-        lines.extend(f"(declare-const {name} Bool)" for name in cone_leaves.values())
-        lines.extend(cone_lines)
-        lines.append(f"(assert (not (= {root_before} {root_after})))")
-        lines.append("(check-sat)")
-        lines.append("(pop 1)")
-    smt_path = arguments.report + ".smt2"
-    with open(smt_path, "w") as out:
-        out.write("\n".join(lines) + "\n")
-    if to_prove:
-        result = subprocess.run([arguments.solver, "-smt2", smt_path], capture_output=True, text=True)
-        answers = result.stdout.split()
-        if len(answers) != len(to_prove):
-            sys.exit(f"eco_cones: FAIL the solver gave {len(answers)} answers for {len(to_prove)} endpoints: {result.stderr[-300:]}")
-        undecided = [point for point, answer in zip(to_prove, answers) if answer not in ("sat", "unsat")]
-        if undecided:
-            sys.exit(f"eco_cones: FAIL the solver left {len(undecided)} endpoints undecided, first {undecided[0]}")
-        for point, answer in zip(to_prove, answers):
-            (changed if answer == "sat" else proved).append(point)
+    pairs = [(points_after[point], points_before[point]) for point in to_prove]
+    for point, answer in zip(to_prove, prove(pairs, before, after, arguments.solver, arguments.report + ".smt2")):
+        if answer not in ("sat", "unsat"):
+            sys.exit(f"eco_cones: FAIL the solver left endpoint {point} undecided")
+        (changed if answer == "sat" else proved).append(point)
     changed.sort()
     print(f"eco_cones: {len(points_after)} endpoints, {len(same_structure)} of equal structure,"
           f" {len(proved)} proved equal, {len(same_simulation)} equal in {MASK_BITS} random cycles"
@@ -431,6 +437,36 @@ def main():
             reuse[key] = (net, buffered)
     reuse = {key: net for key, (net, _) in reuse.items()}
 
+    # Nets of the new cones without a structural match, with the frozen netlist's
+    # nets that simulate alike, and a proof for each such pair
+    cone = []
+    seen = set()
+    stack = [points_after[point] for point in changed]
+    while stack:
+        net = stack.pop()
+        if net in seen or after.hash_of(net) in reuse:
+            continue
+        seen.add(net)
+        source = after.source(net)
+        if source[0] == "gate":
+            cone.append(net)
+            stack.extend(input_net for _, input_net in after.inputs_of(source[1]))
+    by_value = {}
+    for net in before.driver:
+        source = before.source(net)
+        if source[0] == "gate" and not before.is_buffer(source[1]):
+            by_value.setdefault(before.value_of(net, leaves), []).append(net)
+    pairs = []
+    for net in cone:
+        for candidate in by_value.get(after.value_of(net, leaves), [])[:2]:
+            pairs.append((net, candidate))
+    proved_nets = {}
+    for (net, candidate), answer in zip(pairs, prove(pairs, before, after, arguments.solver, arguments.report + ".nets.smt2")):
+        if answer == "unsat":
+            proved_nets.setdefault(net, candidate)
+    print(f"eco_cones: {len(cone)} nets of the new cones without a structural match,"
+          f" {len(pairs)} pairs that simulate alike, {len(proved_nets)} nets proved equal to one")
+
     # Walk each changed endpoint's cone back to nets that the frozen netlist has
     new_cells = {}
     net_map = {}
@@ -439,7 +475,7 @@ def main():
         net = stack.pop()
         if net in net_map:
             continue
-        found = reuse.get(after.hash_of(net))
+        found = reuse.get(after.hash_of(net), proved_nets.get(net))
         if found is not None:
             net_map[net] = ("old", found)
             continue
@@ -457,6 +493,9 @@ def main():
     load_count = {net: len(loads) for net, loads in before.loads.items()}
     for point in changed:
         load_count[points_before[point]] -= 1
+    for kind, name in net_map.values():
+        if kind == "old":
+            load_count[name] = load_count.get(name, 0) + 1
     removed = set()
     while dead_nets:
         net = dead_nets.pop()
