@@ -446,6 +446,54 @@ ECO hold buffers, 10 tracks of overflow), and every figure equalled the record::
 Every step of the project's own passed again, the LEF check and the read-back of
 all 13 view sessions among them.
 
+release-1.0 DRC on four more draws
+----------------------------------
+
+Sign-off's drc check runs the deck on a draw of 63 of the die's 315 windows, and
+``--seed`` draws others. ``signoff run signoff/olm_slice.toml --only drc --seed N``
+ran on the release-1.0 layout for seeds 2 to 5, each with its own ``--out`` and
+3 threads, two at a time. ``scripts/drc_windows.py`` places each drawn window on
+the die's grid of 15 by 21 windows (about 9.9 um square), from the straps and
+rails that the window cuts, and counts the windows covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows not in an earlier draw
+     - DRC violations
+     - Markers of the 12 stock rules, not judged
+     - Time (s)
+   * - release-1.0 run (no seed)
+     - 63
+     - 0
+     - 41,719
+     - 1,029
+   * - seed 2
+     - 28
+     - 0
+     - 44,084
+     - 1,011
+   * - seed 3
+     - 20
+     - 0
+     - 45,285
+     - 1,034
+   * - seed 4
+     - 11
+     - 0
+     - 44,045
+     - 1,021
+   * - seed 5
+     - 6
+     - 0
+     - 42,830
+     - 997
+
+The five draws covered 128 of the 315 windows together, and found no
+violation. Each new draw added fewer new windows, so the draws are not
+uniform over the die, and 187 windows were never checked.
+
 Not judged or estimated
 -----------------------
 
@@ -456,8 +504,10 @@ Not judged or estimated
   supplies. The drop of the chip's grid above them is the top level's share.
 * The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's metal
   and vias to the cell pins, and took the SRAMs as their LEF pins.
-* The DRC deck ran on 63 of the die's 315 windows. 41,719 markers lie in 12
-  rules that stock blocks break too, and were not judged.
+* The DRC deck ran on 63 of the die's 315 windows in the release run, and on
+  128 over five draws (section release-1.0 DRC on four more draws). 41,719
+  markers of the release run lie in 12 rules that stock blocks break too, and
+  were not judged.
 * Equivalence and the RTL comparison hold ``scan_en`` at 0; shift mode is covered
   by the scan shift simulation only.
 * The three SPEF views of release-1.0 are equal, because the kit has one set of
