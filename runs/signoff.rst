@@ -467,7 +467,7 @@ rails that the window cuts, and counts the windows covered.
    * - release-1.0 run (no seed)
      - 63
      - 0
-     - 41,719
+     - 43,243
      - 1,029
    * - seed 2
      - 28
@@ -505,7 +505,7 @@ Not judged or estimated
 * The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's metal
   and vias to the cell pins, and took the SRAMs as their LEF pins.
 * The DRC deck ran on 63 of the die's 315 windows in the release run, and on
-  128 over five draws (section release-1.0 DRC on four more draws). 41,719
+  128 over five draws (section release-1.0 DRC on four more draws). 43,243
   markers of the release run lie in 12 rules that stock blocks break too, and
   were not judged.
 * Equivalence and the RTL comparison hold ``scan_en`` at 0; shift mode is covered
