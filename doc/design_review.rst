@@ -164,8 +164,41 @@ written. The table gives the test or run that covers each fix.
        first ready cycle), seen to fail on a copy of the RTL without the
        reset-register term
 
+   * - 15
+     - Release 1.1. Bank 3 has a poisoned entry that was live when the
+       parity error was found, and software reads BANK_STATUS before a seed
+       write. Bank 3's live bit is set, but the live count cannot be
+       corrected, so the bit does not say whether a real lock is also live
+       there.
+     - Minor
+     - The interface states that the live bit of a poisoned bank cannot
+       tell the two apart, and the integration notes tell software to stop
+       the traffic before the write. No logic change.
+     - ``+test=config`` bank status cases (a poisoned bank whose entry was
+       live keeps both bits until its clear)
+   * - 16
+     - Release 1.1. Software polls BANK_STATUS for a zero live byte while
+       the last RELEASE of a flow is still in the bank queue. The read is
+       taken before the RELEASE takes effect and shows the bank live, or a
+       FIRST ACQUIRE in flight is not yet live and the read shows zero.
+     - Minor
+     - The interface gives the window: a flag changed between the read's
+       acceptance and its reply may be read either way, and a read accepted
+       after the slice was quiet is exact.
+     - ``+test=config`` (187 reads under traffic checked against the window,
+       exact reads at quiet points)
+   * - 17
+     - Release 1.1. The read data of BANK_STATUS comes from every bank's
+       live count and poisoned flag, across the die, into the reply register
+       of the configuration unit in one cycle.
+     - Minor
+     - The live bits are compared with zero in each bank, so one wire a bank
+       crosses the die. The ECO's timing repair met the paths.
+     - Release 1.1 sign-off run (setup at SS on the ECO layout)
+
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
+Findings 15 to 17 came from the BANK_STATUS change of release 1.1.
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the
