@@ -368,6 +368,41 @@ a poisoned bank's live bit included. A seed or enable write clears the bits of
 every enabled bank.
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the register map. BANK_STATUS (0x03) is read-only and
+gives the poisoned flag and the live bit of each bank (*Liger-OLM interface*,
+section *Bank status*). The release is an ECO on the routed layout of 1.0
+(*Liger-OLM release 1.1*), so the outline, the pins, the M7 groups, the supply
+straps, the clock tree and the scan chains are those of 1.0. The views of 1.1
+are written to ``build/eco/views`` and are read back as 1.0's are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.0
+   * - Pins and LEF
+     - None. ``make compare-views`` finds all 417 pin shapes of the abstract
+       equal, and sign-off's frozen check keeps the pins, their order and the
+       outline.
+   * - Netlist
+     - 213 cells added and 176 removed by the ECO, 23 sized up and 5 of those
+       moved by up to 0.54 um, all in and around the configuration unit and
+       port 0's request buffer (run eco11-1). The scan chains keep their
+       lengths and inversions.
+   * - Liberty
+     - Every arc stays, and its value moves by a few ps as the clock tree's
+       loads and the parasitics change. At 20 ps of transition and 5 fF of load
+       at SS, the largest moves are +5.7 ps on the clock-to-output of
+       ``gnt0_data[31]``, +4.7 ps on the setup of ``req0_data[14]`` and
+       -4.1 ps on its hold (run eco11-1).
+   * - Constraints, SPEF, GDS
+     - The same constraints. New parasitics and GDS from the ECO layout.
+
+
 Hand-off views
 --------------
 

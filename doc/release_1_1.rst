@@ -71,6 +71,9 @@ changes.
        database: it repairs slew, load, setup and hold with the flow's margins
        in both modes at the slow and the fast corner, routes the changed nets,
        checks again and saves ``5_6_repair.odb``.
+   * - ``compare-views``
+     - Compares the 1.1 views with 1.0's: no pin of the abstract may change,
+       and the Liberty arcs that moved most are listed.
    * - ``eco-final``
      - The 1.0 final stage and GDS on ``5_6_repair.odb``, under
        ``build/eco/flow``, with ``final.def`` and ``final.gds`` beside it.
@@ -89,30 +92,39 @@ Size
 The goals of ``signoff/olm_slice_1_1.toml`` bound the ECO at twice the
 estimate of ``make eco-patch``, which is computed from the two netlists
 before any layout step runs. The factor of two leaves room for the buffers
-and sizing that the timing repair adds, which the estimate cannot know.
+and sizing that the timing repair adds and for the nets that the router moves
+aside, which the estimate cannot know. The goals were set from the first
+version of the patch and have not been changed since. The patch now also
+reuses nets that it proves equal, so it estimates less.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 15 15
+   :widths: 22 42 12 12 12
 
    * - Figure
      - Estimate from the patch
-     - Estimate
+     - First patch
      - Goal
+     - Patch now
    * - ``cells_added``
      - Cells of the new cones
      - 295
      - 590
+     - 184
    * - ``cells_removed``
      - Gates of the routed netlist that the changed endpoints leave without
        a load, swept back through their fan-in
      - 186
      - 372
+     - 176
    * - ``nets_rerouted``
      - New nets, reused nets that gain a load, and the changed endpoints'
        old nets
      - 645
      - 1,290
+     - 438
+
+*Release 1.1 ECO runs* records the figures of each layout against these goals.
 
 
 Sign-off

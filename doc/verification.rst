@@ -294,6 +294,50 @@ These remain. The second draw was not repeated in bench-2 or release-1.0.
    * - ``olm_sram_256x128``: ``!scan_en`` stuck at 1 (second draw)
      - set aside by sign-off's rule for a RAM's idle pins in scan mode
 
+Release 1.1
+-----------
+
+The BANK_STATUS change brings its bench with it, in the same patch as the RTL
+(Liger-OLM release 1.1). The reference model keeps each bank's poisoned flag
+and live count and checks every BANK_STATUS reply. A read at a quiet point must
+match exactly. During traffic, a lock operation's change to the flags counts
+as pending until its reply, a later reply from the same request port and bank,
+66 quiet cycles or the reply to a seed or enable write has been seen. A pending
+flag may be read either way, and every other bit must match.
+
+The bank status cases run at the end of ``+test=config``, after a reset, so
+the bench keeps its twelve runs (sign-off allows at most twelve). They cover:
+
+* a read after reset, and a read driven from the first cycle with ``rst_n``
+  high, which waits for ready and replies 0x0000;
+* the live bit of every bank through a held lock, a waiter with the lock not
+  held, an entry left idle by a RELEASE without LAST, a freed entry and a second
+  live entry;
+* a planted parity error in each bank in turn, on idle entries in even banks
+  and live ones in odd banks, so that the flags add up to 0xAAFF;
+* writes of 0x0000 and 0xFFFF to 0x03 (ERROR, protocol counter plus one, no
+  change);
+* reads ahead of and behind accepted and refused SEED_HI and BANK_ENABLE writes,
+  a disabled bank keeping both bits, and a write refused for a lock granted in
+  the cycle of the write;
+* 187 reads under traffic on all four ports with bank 3 poisoned while live,
+  107 of them with a pending flag, and an exact read after the drain.
+
+``+test=config`` and ``+test=random`` also read BANK_STATUS around seed and
+enable writes and during traffic. The model's self-test shows the check
+refusing a wrong poisoned bit, a wrong live bit and an inexact value on every
+run. On the 1.0 RTL the cases fail at the first read of 0x03, which replies
+ERROR::
+
+   MISMATCH at cycle 335: unexpected reply ERROR thread 1 seq 3 on grant port 0
+
+In the run eco11-1 (Release 1.1 ECO runs) on the patched copy, sign-off
+measured 100% of 382 lines and 160 branches, caught 30 of 30 mutants and 20 of
+20 in control logic, and proved mutant 108 of the request crossbar equivalent,
+which the 1.0 runs had left as a survivor. The twelve runs took 13.4 s. The
+mutant draw did not land on the new decode, so the directed cases alone test
+it. CI runs the same checks on the patched copy.
+
 Project checks
 --------------
 
@@ -355,7 +399,15 @@ reasoning, and are not fixed:
 * A bank with a poisoned entry is left out of the live-count check of seed and
   enable writes, so the slice cannot refuse such a write for a real live entry in
   that bank. The rule that software writes these registers only with no packet in
-  flight is then the only protection.
+  flight is then the only protection. From release 1.1, BANK_STATUS shows such a
+  bank, but its live bit cannot tell a real live entry from a poisoned one that
+  was live.
+* The bench's window for BANK_STATUS during traffic is wider than the interface
+  allows: an operation without a reply stays pending until a later reply from
+  its port and bank, 66 quiet cycles or a seed or enable write, so a bit that
+  the interface fixes can be accepted either way. The same-port rule assumes
+  that one port's operations on one bank take effect in order, which the
+  interface states for one entry only. Reads at quiet points are exact.
 * An entry left idle by a flow that ends with a PASS, or by a RELEASE whose LAST
   met a slot in use, still takes a full epoch or two before another flow can take
   it over.

@@ -11,7 +11,7 @@ SIGNOFF_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run))
 # Release 1.1, signed off on its ECO layout with the same own checks, its views
 # in a folder of their own and its figures from the ECO stages
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_1_1.toml
-SIGNOFF_ECO_STEPS := views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan eco-figures
+SIGNOFF_ECO_STEPS := views compare-views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan eco-figures
 SIGNOFF_ECO_SETTINGS = FLOW_WORK=$(ECO_FLOW_WORK) CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(CURDIR)/$(ECO_DIR)/views \
 	RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1_1 \
 	SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_1_1.log -o $(ECO_RESULTS)/6_final.odb

@@ -1,0 +1,131 @@
+Release 1.1 ECO runs
+====================
+
+Release 1.1 adds BANK_STATUS as a functional ECO on the routed database of
+release 1.0 (Liger-OLM release 1.1). Each run below is ``make eco-final``
+followed by ``signoff run signoff/olm_slice_1_1.toml`` at 8 threads, on the
+layout that release 1.0's flow rebuilt unchanged. Sign-off's figures come from
+its ``frozen`` check, against the 1.0 final DEF, and from its timing at SS
+and FF. The flow's figures come from ``make eco-figures``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release-1.0
+     - eco11-0
+     - eco11-1
+   * - Patch: cells of the new cones, swept cells (estimate)
+     -
+     - 295, 186
+     - 184, 176
+   * - Cells added (sign-off, goal at most 590)
+     -
+     - 323
+     - 213
+   * - Cells removed (goal at most 372)
+     -
+     - 185
+     - 176
+   * - Start cells resized, moved
+     -
+     - 5, 1
+     - 23, 5
+   * - Nets rerouted (goal at most 1,290)
+     -
+     - 1,515
+     - 1,223
+   * - Setup at SS, sign-off (ps)
+     - +60.1
+     - +58.7
+     - +60.1
+   * - Setup at SS, the flow's final report (ps)
+     - +49.6
+     - +19.0
+     - +20.2
+   * - Hold at FF, sign-off (ps)
+     - +14.7
+     - +14.7
+     - +14.7
+   * - Global-route overflow, functional ECO and repair (tracks)
+     - 10 (full route)
+     - 19, 1
+     - 21, 3
+   * - Router and DRC violations
+     - 0
+     - 0
+     - 0
+   * - Sign-off verdict
+     - PASS
+     - FAIL (frozen, goals, bench)
+     - PASS
+
+eco11-0: first functional ECO
+-----------------------------
+
+The patch compared the routed 1.0 netlist with the synthesis of the patched
+RTL. Of 8,539 endpoints, 26 changed: the 25 bits of the configuration reply
+word that a read of 0x03 changes, and the configuration unit's own protocol
+event. No endpoint outside the configuration unit differed in 8,192 random
+cycles, and sign-off's equivalence check later proved all 7,291 registers
+equal to the new synthesis. The stage added 295 cells, swept 185, and routed
+696 nets without a violation. Before repair, setup at SS was -1,466 ps with
+218 slew violations, since the new cells were unsized and drive wires from
+every bank. The 1.0 timing ECO stage then brought setup to +19.0 ps in the
+flow, with 28 buffers and 86 cells sized up.
+
+Sign-off failed three checks::
+
+   FAIL  frozen       5 of 6 items passed, 202 s
+           fail placement: 186 changes: _39638_ (removed), _64932_ (removed), _64934_ (removed), ...
+   FAIL  bench        10 of 15 items passed, 449 s
+           fail run/test=config: BENCH FAIL, after: MISMATCH at cycle 465: unexpected reply CONFIG thread 8 data 0x0000 on grant port 0
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 1515 (at most 1290)
+
+The placement failure lists the swept cells and one register of port 0's read
+pointer that the repair sized up, and both are expected: they went under
+``[frozen] except``. The bench was still the 1.0 bench, which takes 0x03 as an
+unknown register, so it shows the change at the ports. The patched bench came
+next.
+
+The goal on rerouted nets was missed. 606 of the 1,515 were existing nets whose
+wires alone changed, which the router rips up around the new wires. The cause
+of the size was the patch: synthesis of the patched RTL restructured the
+configuration unit, so few of its nets matched the routed netlist by structure,
+and whole read-data multiplexers were copied where only a leg of each changed.
+
+eco11-1: reuse of nets proved equal
+-----------------------------------
+
+``scripts/eco_cones.py`` now looks, for each net of the new cones without a
+structural match, for a net of the routed netlist that simulates alike over
+the same 8,192 random cycles, and proves the pair equal with the SMT solver
+before it reuses the net. 153 pairs simulated alike and 90 were proved. The
+patch fell to 184 cells, the stage swept 176 and routed 470 nets, and the
+repair added 29 buffers, sized 76 cells and rerouted 243 nets. Sign-off's
+count of rerouted nets fell to 1,223, under the goal of 1,290, and the run,
+with the patched bench, passed::
+
+   PASS  frozen       7 of 7 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  mutants      2 of 2 items passed, 1005 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals were set at twice the estimate of eco11-0's patch, before any layout
+ran, and were left as they were. The eco11-1 patch estimates 184 cells added,
+176 removed and 438 nets touched, so its own doubled estimate would be 368, 352
+and 876: the layout meets the first two, and its 1,223 rerouted nets would miss
+the third, because of the router's collateral reroutes (about 600 nets).
+
+Not checked
+-----------
+
+* Endpoints outside the configuration unit are compared by random simulation
+  only in the patch script. Sign-off's ``equiv`` check proves the whole ECO
+  netlist equal to the new synthesis.
+* ``tools/eco_figures.sh`` was seen to fail on the 1.0 flow's logs, which have
+  no functional ECO stage. No other bad input was tried.
