@@ -50,3 +50,10 @@ $(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_pat
 compare-views:
 	python3 scripts/compare_views.py --lef $(BUILD)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef \
 		--lib $(BUILD)/views/$(TOP)_ss.lib $(ECO_DIR)/views/$(TOP)_ss.lib
+
+# Picture of the release 1.1 layout with the cells of the functional patch marked
+.PHONY: eco-picture
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $(CHECK_ENV) PICTURE_DEF=$(ECO_FLOW_WORK)/results/final.def PICTURE_DIR=$(ECO_DIR)/pictures \
+		$(VIEWER) -no_splash -exit scripts/eco_picture.tcl
