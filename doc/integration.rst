@@ -231,12 +231,14 @@ They are not a sign-off result.
      - Slack
      - Room in the SRAM's figure
    * - Launched at an SRAM
-     - ``g_bank[2]`` read data bit 40 into the bank's grant FIFO count
+     - ``g_bank[2]`` read data bit 40, through the modify logic, into the
+       bank's grant FIFO fill register
      - +60.1 ps
      - Clock-to-output 239.8 ps with the derate (218.0 ps in the Liberty) may
        grow by 60.1 ps, or 25%
    * - Captured at an SRAM
      - ``g_bank[3]`` address bit 1 from the bank's table initialisation
+       register
      - +195.3 ps
      - Input setup of 50.0 ps may grow by 195.3 ps, to about 4.9 times its
        value
@@ -401,6 +403,9 @@ are written to ``build/eco/views`` and are read back as 1.0's are.
        -4.1 ps on its hold (run eco11-1).
    * - Constraints, SPEF, GDS
      - The same constraints. New parasitics and GDS from the ECO layout.
+   * - SRAM margins
+     - The same worst paths, with +60.1 ps launched at an SRAM and +195.2 ps
+       captured at one (``make sram-margins VIEWS_DIR=build/eco/views``).
 
 
 Hand-off views
