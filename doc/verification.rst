@@ -333,10 +333,13 @@ ERROR::
 
 In the run eco11-1 (Release 1.1 ECO runs) on the patched copy, sign-off
 measured 100% of 382 lines and 160 branches, caught 30 of 30 mutants and 20 of
-20 in control logic, and proved mutant 108 of the request crossbar equivalent,
-which the 1.0 runs had left as a survivor. The twelve runs took 13.4 s. The
-mutant draw did not land on the new decode, so the directed cases alone test
-it. CI runs the same checks on the patched copy.
+20 in control logic, and proved mutant 108 of the request crossbar equivalent.
+In the release run release-1.1 the same draw caught 30 of 30 and 19 of 20, and
+108 survived again, as in every 1.0 run, so its proof does not always finish.
+The twelve runs took 13.4 s in eco11-1 and 17.0 s in release-1.1, with the
+rest of the run sharing the machine. The mutant draw did not land on the new
+decode, so the directed cases alone test it. CI runs the same checks on the
+patched copy.
 
 Project checks
 --------------

@@ -121,6 +121,95 @@ ran, and were left as they were. The eco11-1 patch estimates 184 cells added,
 and 876: the layout meets the first two, and its 1,223 rerouted nets would miss
 the third, because of the router's collateral reroutes (about 600 nets).
 
+release-1.1: the release run
+----------------------------
+
+``make release`` ran on a clean clone of commit af7ecb4 with an empty ``build/``,
+at 8 threads for synthesis, layout and sign-off, and took 40.6 minutes. It rebuilt
+release 1.0, whose sign-off with the release bars passed and equalled its record
+(19 of 19 figures), then rebuilt the ECO, which gave the figures of eco11-1 again,
+and signed off release 1.1 with the release bars::
+
+   PASS  frozen       7 of 7 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 302 s
+   PASS  drc          3 of 3 items passed, 843 s
+   PASS  mutants      2 of 2 items passed, 895 s
+           note: survivor 108 (control): ...rtl/olm_req_xbar.sv:32: '!found && requests[p] && 2'(p) > last' stuck at 1 ...
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS olm_slice_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every step of the project's own passed on both layouts::
+
+   signoff: views PASS
+   signoff: signoff-run PASS
+   signoff: scan-sim PASS
+   signoff: xcheck PASS
+   signoff: check-clocks PASS
+   signoff: check-m7 PASS
+   signoff: cell-report PASS
+   signoff: check-floorplan PASS
+   signoff: run-figures PASS
+   signoff: 1.1-views PASS
+   signoff: 1.1-compare-views PASS
+   signoff: 1.1-signoff-run PASS
+   signoff: 1.1-scan-sim PASS
+   signoff: 1.1-xcheck PASS
+   signoff: 1.1-check-clocks PASS
+   signoff: 1.1-check-m7 PASS
+   signoff: 1.1-cell-report PASS
+   signoff: 1.1-check-floorplan PASS
+   signoff: 1.1-eco-figures PASS
+   signoff: PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.0
+     - release 1.1
+   * - Setup at SS, hold at FF (sign-off)
+     - +60.1 ps, +14.7 ps
+     - +60.1 ps, +14.7 ps
+   * - Shift setup at SS
+     - +6,518 ps
+     - +6,514 ps
+   * - IR drop, power at TT
+     - 0.70%, 76.9 mW
+     - 0.70%, 76.9 mW
+   * - ECO: cells added, removed, resized, moved; nets rerouted
+     -
+     - 213, 176, 23, 5; 1,223
+   * - Clock skew at SS, insertion (own check)
+     - 13.6 ps, 280.4 to 294.0 ps
+     - 15.0 ps, 280.4 to 295.4 ps
+   * - Logic cells of the final netlist, SLVT share
+     - 44,362, 1.05%
+     - 44,399, 1.15%
+   * - Fill, decap and tap cells
+     - 73,296
+     - 73,309
+   * - Scan chains (own check)
+     - 8, 910 or 911 flops, 2, 5 and 7 inverting
+     - the same
+   * - M7: open tracks of the abstract
+     - 775 of 2,311
+     - 775 of 2,311
+   * - DRC: windows, violations, stock markers not judged
+     - 63 of 315, 0, 43,243
+     - 63 of 315, 0, 43,955
+   * - Mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100% of 379 lines and 159 branches
+     - 100% of 382 lines and 160 branches
+   * - Views read back
+     - 13 sessions
+     - 13 sessions, pins equal to 1.0's
+
 Not checked
 -----------
 

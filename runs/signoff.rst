@@ -446,6 +446,18 @@ ECO hold buffers, 10 tracks of overflow), and every figure equalled the record::
 Every step of the project's own passed again, the LEF check and the read-back of
 all 13 view sessions among them.
 
+release-1.0 with the release bars
+---------------------------------
+
+``make release`` on a clean clone of commit af7ecb4 (Release 1.1 ECO runs,
+section release-1.1) rebuilt the release-1.0 layout and ran its sign-off with
+``--release``, under which nothing may be open and extra benches do not count.
+It gave the same figures and passed with the record compared::
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=5696.5 wire_length_um=4.4802e+05 power_mw=76.887 period_ns=1.1765 setup_slack_ns=0.060096 hold_slack_ns=0.014666 ...
+   SIGNOFF PASS olm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 release-1.0 DRC on four more draws
 ----------------------------------
 
