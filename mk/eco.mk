@@ -38,7 +38,7 @@ eco-patch: $(ECO_PATCH)
 # and sweep of the layout patch with the estimate of its size. The layout's variables
 # are set in a later include, hence the second expansion.
 .SECONDEXPANSION:
-$(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_patch,scripts/eco_cones.py mk/eco.mk)
+$(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_patch,scripts/eco_cones.py scripts/liberty_text.py mk/eco.mk)
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --liberty $(KIT_LIB_SS) --before $(FINAL_NETLIST) \
 		--after $(BUILD)/eco/synth/$(TOP).v --exact $(ECO_MODULE_PREFIXES) --tcl $@ --report $(ECO_ESTIMATE)

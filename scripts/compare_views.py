@@ -9,6 +9,8 @@ import argparse
 import re
 import sys
 
+from liberty_text import group_after
+
 
 # Pin blocks of a LEF abstract, by name
 def lef_pins(path):
@@ -72,18 +74,6 @@ def value_at(numbers, axes, point):
     columns = len(axes[1])
     return sum(w1 * w2 * numbers[i * columns + j]
                for i, w1 in weights(axes[0], point[0]) for j, w2 in weights(axes[1], point[1]))
-
-
-def group_after(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return text[start + 1:index]
-    raise ValueError("unbalanced group")
 
 
 def main():

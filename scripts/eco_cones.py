@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+from liberty_text import group_after
+
 MASK_BITS = 8192
 
 
@@ -19,12 +21,12 @@ def read_liberty(paths):
         text = open(path).read()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
             name = match.group(1)
-            body = block_after(text, match.end() - 1)
+            body = group_after(text, match.end() - 1)
             cell = {"inputs": [], "outputs": {}, "leaf": False}
             if re.search(r'\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell|is_macro_cell', body):
                 cell["leaf"] = True
             for pin in re.finditer(r'\n\s*(?:pin|bus)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
-                pin_body = block_after(body, pin.end() - 1)
+                pin_body = group_after(body, pin.end() - 1)
                 own = strip_groups(pin_body)
                 direction = re.search(r'direction\s*:\s*"?(\w+)', own)
                 if not direction:
@@ -38,18 +40,6 @@ def read_liberty(paths):
                 cell["leaf"] = True
             cells[name] = cell
     return cells
-
-
-def block_after(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return text[start + 1:index]
-    raise ValueError("unbalanced Liberty group")
 
 
 def strip_groups(body):
