@@ -83,7 +83,10 @@ changes.
        ``build/eco/views`` and are read back.
 
 The flow places no cell but the new ones and their repair buffers, builds no
-clock tree, and changes no pin, outline or M7 shape.
+clock tree, and changes no pin, outline or M7 shape. The routing and checking
+steps of the functional stage repeat those of the 1.0 timing ECO stage, which
+stays as it is. ``make eco-functional-case`` shows the stage refusing a database
+with M3 blocked over routed wires.
 
 
 Size

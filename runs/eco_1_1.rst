@@ -217,4 +217,8 @@ Not checked
   only in the patch script. Sign-off's ``equiv`` check proves the whole ECO
   netlist equal to the new synthesis.
 * ``tools/eco_figures.sh`` was seen to fail on the 1.0 flow's logs, which have
-  no functional ECO stage. No other bad input was tried.
+  no functional ECO stage. ``make eco-functional-case`` runs the functional ECO
+  on the 1.0 database with M3 blocked in a 4 um square over routed wires: the
+  stage reports 853 DRC violations, fails and saves nothing. ``make
+  compare-views`` was seen to fail on an abstract with one pin block changed,
+  and ``scripts/drc_windows.py`` on a wrong window grid.
