@@ -74,3 +74,26 @@ $(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.odb ;
 
 eco-figures: $(ECO_RESULTS)/6_final.odb
 	tools/eco_figures.sh $(ECO_LOGS) $(ECO_FLOW_WORK)/reports/asap7/$(TOP)/base
+
+# Show the functional ECO failing on the 1.0 database with M3 blocked over some of its wires
+ECO_FUNCTIONAL_CASE_DIR = $(ECO_FLOW_WORK)/case/eco_blockage
+
+.PHONY: eco-functional-case
+
+eco-functional-case: $(FLOW_RESULTS)/5_4_eco.odb $(ECO_PATCH)
+	mkdir -p $(ECO_FUNCTIONAL_CASE_DIR) $(ECO_LOGS)
+	rm -f $(ECO_FUNCTIONAL_CASE_DIR)/output.odb
+	ROUTED_ODB=$< CASE_ODB=$(ECO_FUNCTIONAL_CASE_DIR)/input.odb $(ROUTER) -exit tests/cases/eco_blockage.tcl \
+		> $(ECO_FUNCTIONAL_CASE_DIR)/input.log 2>&1 || \
+		{ tail -20 $(ECO_FUNCTIONAL_CASE_DIR)/input.log; echo "eco-functional-case: FAIL, no case input"; exit 1; }
+	@grep "eco_blockage:" $(ECO_FUNCTIONAL_CASE_DIR)/input.log
+	@if ECO_INPUT=$(ECO_FUNCTIONAL_CASE_DIR)/input.odb ECO_OUTPUT=$(ECO_FUNCTIONAL_CASE_DIR)/output.odb \
+		ECO_PATCH=$(CURDIR)/$(ECO_PATCH) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_functional_eco_case > $(ECO_FUNCTIONAL_CASE_DIR)/eco.log 2>&1; then \
+		echo "eco-functional-case: FAIL, the blocked wires were not caught"; exit 1; \
+	elif grep -q "^eco: .*DRC violations [1-9]" $(ECO_FUNCTIONAL_CASE_DIR)/eco.log && test ! -e $(ECO_FUNCTIONAL_CASE_DIR)/output.odb; then \
+		sed -n '/^eco: summary/,$$p' $(ECO_FUNCTIONAL_CASE_DIR)/eco.log | grep "^eco:"; \
+		echo "eco-functional-case: PASS, the functional ECO refused the blocked wires"; \
+	else \
+		tail -20 $(ECO_FUNCTIONAL_CASE_DIR)/eco.log; echo "eco-functional-case: FAIL, the ECO stopped before its checks"; exit 1; \
+	fi
