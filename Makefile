@@ -9,6 +9,7 @@ BUILD := build
 THREADS ?= 8
 RTL_FILES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' design.json 2>/dev/null)
 RTL_FILES := $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/$(TOP)_func.sdc
 
 # Content stamps
 # A stamp changes only when the content of its inputs changes, so a stage is

@@ -69,6 +69,6 @@ signoff-run:
 
 sram-margins:
 	@MARGIN_LIBS="$(KIT_LIB_SS)" MARGIN_NETLIST=$(VIEWS_DIR)/$(TOP)_timing.v MARGIN_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef \
-	  MARGIN_SDC=constraints/$(TOP)_func.sdc sta -no_splash -exit scripts/sram_margins.tcl > $(BUILD)/sram_margins.log 2>&1; \
+	  MARGIN_SDC=$(FUNC_SDC) sta -no_splash -exit scripts/sram_margins.tcl > $(BUILD)/sram_margins.log 2>&1; \
 	status=$$?; grep -E '^sram_margins:|Error' $(BUILD)/sram_margins.log; \
 	test $$status -eq 0 && grep -q '^sram_margins: capture slack' $(BUILD)/sram_margins.log
