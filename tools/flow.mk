@@ -7,6 +7,8 @@ FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
 FLOW_NETLIST ?= $(CURDIR)/$(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= $(CURDIR)/$(BUILD)/synth/$(TOP).sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_STAMP ?= flow_
+FLOW_SETTINGS ?=
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_WORK)/results/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/results/placed.v
@@ -24,7 +26,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
 
 # The stock flow, on the router's binary and the restricted kit. The -o files keep it
@@ -35,7 +37,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 	KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_MACRO_LEF=$(KIT_MACRO_LEF) \
 	KIT_LEF="$(KIT_LEF)" KIT_LIB_SS="$(KIT_LIB_SS)" KIT_LIB_TT="$(KIT_LIB_TT)" KIT_LIB_FF="$(KIT_LIB_FF)" \
-	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS)
 
 # Environment of the checks that run outside the stock flow
 CHECK_ENV = RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
@@ -54,7 +56,7 @@ endef
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,flow_floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW_STAMP)floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
 	@echo "flow: floorplan of $(FLOW_NETLIST)"
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -64,7 +66,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,flow_f
 
 place: $(PLACED_DEF)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,flow_place,$(PLACE_SCRIPTS))
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_STAMP)place,$(PLACE_SCRIPTS))
 	@echo "flow: placement"
 	$(ORFS) do-place
 	$(call scan_log,$(FLOW_LOGS)/3_[1-5]_*.log)
@@ -77,7 +79,7 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,flow_cts,$(CTS_SCRIPTS))
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_STAMP)cts,$(CTS_SCRIPTS))
 	$(ORFS) do-cts
 	$(call scan_log,$(FLOW_LOGS)/4_*.log)
 
@@ -91,8 +93,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # nets and saves 5_4_eco.odb, or a copy of 5_route.odb when nothing needs repair.
 # ECO_HOLD_MARGIN in ps overrides HOLD_SLACK_MARGIN for this stage alone.
 ECO_HOLD_MARGIN ?=
-ECO_SETTINGS := $(BUILD)/stamps/flow_eco.settings
-ECO_MODES = func $(CURDIR)/constraints/$(TOP)_func.sdc shift $(CURDIR)/constraints/$(TOP)_shift.sdc
+ECO_SETTINGS := $(BUILD)/stamps/$(FLOW_STAMP)eco.settings
+ECO_MODES = func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/constraints/$(TOP)_shift.sdc
 ECO_RUN = ECO_MODES="$(ECO_MODES)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
@@ -104,9 +106,9 @@ $(ECO_SETTINGS): FORCE
 	@echo "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/stamps/flow_eco.sha: $(ECO_SETTINGS)
+$(BUILD)/stamps/$(FLOW_STAMP)eco.sha: $(ECO_SETTINGS)
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow_eco,$(ECO_SCRIPTS) $(ECO_SETTINGS))
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,$(FLOW_STAMP)eco,$(ECO_SCRIPTS) $(ECO_SETTINGS))
 	@echo "flow: ECO on the routed database"
 	rm -f $@
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
@@ -136,7 +138,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 
 # The stock final stage begins with density fill, which only copies 5_route.odb while
 # USE_FILL is off. Put the ECO's database in its place and run the rest.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,flow_final,$(FINAL_SCRIPTS))
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,$(FLOW_STAMP)final,$(FINAL_SCRIPTS))
 	@fill="$$($(ORFS) print-USE_FILL)" || exit 1; \
 	case "$$fill" in *"USE_FILL: 0"*) ;; *) echo "flow: the final stage skips density fill, but $$fill"; exit 1 ;; esac
 	cp $< $(FLOW_RESULTS)/6_1_fill.odb
@@ -249,11 +251,11 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/final.def
 	$(call views_session,spef_ss,VIEWS_CORNER=ss $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
 	$(call views_session,spef_tt,VIEWS_CORNER=tt $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
 	$(call views_session,spef_ff,VIEWS_CORNER=ff $(VIEWS_EXTRACT_ENV),$(VIEWS_EXTRACT))
-	$(call views_session,func,VIEWS_STEP=constraints VIEWS_MODE=func VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(call views_session,func,VIEWS_STEP=constraints VIEWS_MODE=func VIEWS_SDC=$(FUNC_SDC) VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
 	$(call views_session,shift,VIEWS_STEP=constraints VIEWS_MODE=shift VIEWS_SDC=constraints/$(TOP)_shift.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
-	$(call views_session,ss,VIEWS_STEP=timing VIEWS_CORNER=ss VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
-	$(call views_session,tt,VIEWS_STEP=timing VIEWS_CORNER=tt VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_TT)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_tt.spef)
-	$(call views_session,ff,VIEWS_STEP=timing VIEWS_CORNER=ff VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_LIBS="$(KIT_LIB_FF)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef)
+	$(call views_session,ss,VIEWS_STEP=timing VIEWS_CORNER=ss VIEWS_SDC=$(FUNC_SDC) VIEWS_LIBS="$(KIT_LIB_SS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(call views_session,tt,VIEWS_STEP=timing VIEWS_CORNER=tt VIEWS_SDC=$(FUNC_SDC) VIEWS_LIBS="$(KIT_LIB_TT)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_tt.spef)
+	$(call views_session,ff,VIEWS_STEP=timing VIEWS_CORNER=ff VIEWS_SDC=$(FUNC_SDC) VIEWS_LIBS="$(KIT_LIB_FF)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef)
 	@echo "views: cell report of $(TOP)_lvs.v and the final DEF in $(VIEWS_DIR)/$(TOP)_cells.txt"
 	@$(CELL_REPORT) --def $(FINAL_DEF) --output $(VIEWS_DIR)/$(TOP)_cells.txt $(VIEWS_DIR)/$(TOP)_lvs.v > $(FLOW_LOGS)/7_views_cells.log 2>&1; \
 		status=$$?; grep -E "^(logic cells|fill, decap and tap|banned cells|SLVT share|FAIL)" $(FLOW_LOGS)/7_views_cells.log; test $$status -eq 0

@@ -190,7 +190,7 @@ xcheck-case: $(CELL_MODELS)
 
 # Clock tree of the final layout at SS and FF: make check-clocks [CLOCK_LIMITS="skew=50"]
 CLOCK_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
-	CLOCK_SDC=constraints/olm_slice_func.sdc CLOCK_LIMITS="$(CLOCK_LIMITS)"
+	CLOCK_SDC=$(FUNC_SDC) CLOCK_LIMITS="$(CLOCK_LIMITS)"
 
 define check_clocks
 mkdir -p $(1) && \
