@@ -6,12 +6,14 @@ set output $::env(ECO_OUTPUT)
 set modes $::env(ECO_MODES)
 set corners $::env(CORNERS)
 set first_mode [lindex $modes 0]
+set correlated [expr {[info exists ::env(CORRELATED_RC)] && $::env(CORRELATED_RC) eq "1"}]
+set setup_margin [expr {$correlated ? 1 : 0}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 puts "eco: $input, hold margin $hold_margin ps, slew margin $::env(SLEW_MARGIN)%,\
-  load margin $::env(CAP_MARGIN)%, setup target 0 ps"
+  load margin $::env(CAP_MARGIN)%, setup target $setup_margin ps"
 
 # Load the libraries, one timing corner each
 define_corners {*}[lmap corner $corners { string cat $first_mode _ $corner }]
@@ -38,10 +40,19 @@ foreach {mode sdc} $modes {
 
 # Extract the routed wires, then read them into every scene. ASAP7 has one set
 # of extraction rules, so the slow and the fast corner share the same RC.
+# CORRELATED_RC=1 extracts as sign-off does, and repair then aims 1 ps above
+# zero setup slack to cover the timers' own residual of 0.1 ps.
+if {$correlated} {
+  source [file join [file dirname [file normalize [info script]]] correlated_rc.tcl]
+}
 proc extract_routed {name} {
   set spef $::env(OBJECTS_DIR)/5_4_eco_$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {$::correlated} {
+    extract_correlated $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   read_spef $spef
 }
 extract_routed before
@@ -82,8 +93,8 @@ foreach inst [$block getInsts] {
 # removed, so that every changed net touches a changed cell.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -verbose
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -verbose
