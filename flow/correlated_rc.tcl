@@ -1,6 +1,6 @@
 # Parasitics as sign-off extracts them
 
-set correlated_rc_dir [file dirname [file normalize [info script]]]
+set ::correlated_rc_dir [file dirname [file normalize [info script]]]
 
 # Extract the routed design with OpenRCX, with the platform's via resistances, in a
 # session of its own, and write the SPEF. The router's own extraction reads about 8%

@@ -8,7 +8,9 @@
 # A bank gate's branch must sit within 54 ps of the ungated registers on average, since
 # its offset moves every path between the bank and the crossbars, and 54 ps is the 5%
 # OCV margin on the 1085 ps register-to-register budget.
-set limits [dict create skew 118 insertion 350 branch_offset 54]
+# The mean may move by 10 ps from a reference layout's, when one is given, so that
+# a chip balanced to that layout can take this one.
+set limits [dict create skew 118 insertion 350 branch_offset 54 mean_shift 10]
 
 # Apply tightened limits given as name=value words in CLOCK_LIMITS
 if {[info exists ::env(CLOCK_LIMITS)]} {
@@ -152,6 +154,22 @@ if {$latest > [dict get $limits insertion]} {
   fail "$summary: skew over [dict get $limits skew] ps"
 } else {
   pass $summary
+}
+
+# Hold the mean arrival near the reference layout's, since the port budgets count from it
+if {[info exists ::env(CLOCK_MEAN_REFERENCE)] && $::env(CLOCK_MEAN_REFERENCE) ne ""} {
+  set reference $::env(CLOCK_MEAN_REFERENCE)
+  if {![string is double -strict $reference]} {
+    fail "reference mean '$reference' is not a number"
+  } else {
+    set shift [expr {[mean $all_arrivals] - $reference}]
+    set line [format "mean %.1f ps, %+.1f ps from the reference layout's %.1f ps" [mean $all_arrivals] $shift $reference]
+    if {abs($shift) > [dict get $limits mean_shift]} {
+      fail "$line: over [dict get $limits mean_shift] ps"
+    } else {
+      pass $line
+    }
+  }
 }
 
 # Each gated branch against the ungated registers
