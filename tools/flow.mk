@@ -9,6 +9,7 @@ FLOW_SDC ?= $(CURDIR)/$(BUILD)/synth/$(TOP).sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_STAMP ?= flow_
 FLOW_SETTINGS ?=
+FLOW_EXTRA_SCRIPTS ?=
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_WORK)/results/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/results/placed.v
@@ -26,8 +27,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc
-FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl
+ECO_SCRIPTS := $(strip flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc $(FLOW_EXTRA_SCRIPTS))
+FINAL_SCRIPTS := $(strip flow/config.mk flow/layer_rc.tcl $(FLOW_EXTRA_SCRIPTS))
 
 # The stock flow, on the router's binary and the restricted kit. The -o files keep it
 # from synthesizing again: stages are redone by content stamps here, never by dates.

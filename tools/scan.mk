@@ -192,10 +192,19 @@ xcheck-case: $(CELL_MODELS)
 CLOCK_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
 	CLOCK_SDC=$(FUNC_SDC) CLOCK_LIMITS="$(CLOCK_LIMITS)"
 
+# With CLOCK_REFERENCE set to another layout's check folder, the mean arrival at each
+# corner is held near that layout's
 define check_clocks
 mkdir -p $(1) && \
-$(CLOCK_ENV) CLOCK_CORNER=ss CLOCK_LIBS="$(KIT_LIB_SS)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ss.log 2>&1; ss=$$?; \
-$(CLOCK_ENV) CLOCK_CORNER=ff CLOCK_LIBS="$(KIT_LIB_FF)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ff.log 2>&1; ff=$$?; \
+reference_mean() { sed -n 's/^check_clocks: pass [0-9]* registers and SRAMs, .*, mean \([0-9.]*\) ps, .*/\1/p' $(CLOCK_REFERENCE)/$$1.log 2>/dev/null; } && \
+ref_ss=""; ref_ff=""; \
+if [ -n "$(CLOCK_REFERENCE)" ]; then \
+  ref_ss=$$(reference_mean ss); ref_ff=$$(reference_mean ff); \
+  echo "check_clocks: reference means $${ref_ss:-missing} ps at ss and $${ref_ff:-missing} ps at ff, from $(CLOCK_REFERENCE)"; \
+  if [ -z "$$ref_ss" ] || [ -z "$$ref_ff" ]; then ref_ss=missing; ref_ff=missing; fi; \
+fi; \
+$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ss CLOCK_CORNER=ss CLOCK_LIBS="$(KIT_LIB_SS)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ss.log 2>&1; ss=$$?; \
+$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ff CLOCK_CORNER=ff CLOCK_LIBS="$(KIT_LIB_FF)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ff.log 2>&1; ff=$$?; \
 grep -h '^check_clocks:\|ERROR' $(1)/ss.log $(1)/ff.log; \
 test $$ss -eq 0 -a $$ff -eq 0
 endef
