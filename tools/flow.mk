@@ -10,6 +10,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_STAMP ?= flow_
 FLOW_SETTINGS ?=
 FLOW_EXTRA_SCRIPTS ?=
+FLOW_SETTINGS_FILE = $(BUILD)/stamps/$(FLOW_STAMP)settings
+FLOW_STAMP_EXTRA = $(FLOW_EXTRA_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_WORK)/results/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/results/placed.v
@@ -26,9 +28,9 @@ endif
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
-CTS_SCRIPTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl
-ECO_SCRIPTS := $(strip flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc $(FLOW_EXTRA_SCRIPTS))
-FINAL_SCRIPTS := $(strip flow/config.mk flow/layer_rc.tcl $(FLOW_EXTRA_SCRIPTS))
+CTS_SCRIPTS := $(strip flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_STAMP_EXTRA))
+ECO_SCRIPTS := $(strip flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc $(FLOW_STAMP_EXTRA))
+FINAL_SCRIPTS := $(strip flow/config.mk flow/layer_rc.tcl $(FLOW_STAMP_EXTRA))
 
 # The stock flow, on the router's binary and the restricted kit. The -o files keep it
 # from synthesizing again: stages are redone by content stamps here, never by dates.
@@ -44,6 +46,16 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 CHECK_ENV = RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
 	SDC_FILE=$(FLOW_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk
 
+# Keep the layout settings of a build folder in a file of its own, so that the stamps follow their values
+ifneq ($(FLOW_SETTINGS),)
+$(FLOW_SETTINGS_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "FLOW_SETTINGS=$(FLOW_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach stage,floorplan place cts eco final,$(BUILD)/stamps/$(FLOW_STAMP)$(stage).sha): $(FLOW_SETTINGS_FILE)
+endif
+
 # Fail on the messages that mean a broken stage: an SDC object that matches nothing,
 # an unconstrained endpoint or an error. Macros and supplies are checked by
 # flow/place_checks.tcl, which stops on a fault.
@@ -57,7 +69,7 @@ endef
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW_STAMP)floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS))
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW_STAMP)floorplan,$(strip $(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))))
 	@echo "flow: floorplan of $(FLOW_NETLIST)"
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -67,7 +79,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW
 
 place: $(PLACED_DEF)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_STAMP)place,$(PLACE_SCRIPTS))
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_STAMP)place,$(strip $(PLACE_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))))
 	@echo "flow: placement"
 	$(ORFS) do-place
 	$(call scan_log,$(FLOW_LOGS)/3_[1-5]_*.log)
