@@ -210,6 +210,31 @@ Every step of the project's own passed on both layouts::
      - 13 sessions
      - 13 sessions, pins equal to 1.0's
 
+Both sign-offs of the run checked the same 63 DRC windows, which are also the
+windows of the release-1.0 run (Sign-off runs, section release-1.0 DRC on four
+more draws). ``scripts/drc_windows.py --names --markers`` on the folders of 1.1
+and then of 1.0 named them::
+
+   drc_windows: build/signoff/olm_slice_1_1: 63 places agree with their markers, 0 windows have none
+   drc_windows: build/signoff/olm_slice_1_1: 63 windows, 63 not in an earlier run
+   drc_windows: build/signoff/olm_slice_1_1: names
+      c00r07 c00r08 c00r17 c01r09 c01r10 c01r11 c02r09 c02r10
+      c03r02 c03r04 c03r05 c03r06 c03r07 c03r09 c03r10 c03r11
+      c03r12 c03r16 c03r17 c04r05 c04r06 c04r07 c04r08 c04r13
+      c04r15 c04r17 c05r08 c05r09 c05r10 c05r11 c06r09 c06r10
+      c07r04 c07r05 c07r06 c07r07 c07r10 c07r12 c08r10 c09r07
+      c10r03 c10r04 c10r05 c10r07 c10r10 c10r11 c10r15 c11r06
+      c11r09 c11r10 c11r14 c12r09 c12r10 c12r11 c13r07 c13r09
+      c13r10 c13r11 c14r05 c14r06 c14r07 c14r11 c14r13
+   drc_windows: build/signoff/olm_slice: 63 places agree with their markers, 0 windows have none
+   drc_windows: build/signoff/olm_slice: 63 windows, 0 not in an earlier run
+   drc_windows: 63 of the die's 315 windows covered
+
+The 1.1 layout has therefore had 63 of its 315 windows checked, and the seeded
+draws of 1.0 were not run on it. The 184 cells of the functional patch lie in
+30 windows, and 162 of them in the 18 of those that were checked (cell origins
+in the ECO's final DEF).
+
 Not checked
 -----------
 
@@ -221,4 +246,9 @@ Not checked
   on the 1.0 database with M3 blocked in a 4 um square over routed wires: the
   stage reports 853 DRC violations, fails and saves nothing. ``make
   compare-views`` was seen to fail on an abstract with one pin block changed,
-  and ``scripts/drc_windows.py`` on a wrong window grid.
+  and ``scripts/drc_windows.py`` on a wrong window grid, an empty window GDS
+  and a window beside the report of another (Sign-off runs, section
+  release-1.0 DRC on four more draws).
+* DRC ran on 63 of the 315 windows of the 1.1 layout. The 22 patch cells in
+  the 12 unchecked windows, and the rerouted nets outside the checked windows,
+  were checked only by the ECO stages' own DRC.

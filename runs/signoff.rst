@@ -506,6 +506,65 @@ The five draws covered 128 of the 315 windows together, and found no
 violation. Each new draw added fewer new windows, so the draws are not
 uniform over the die, and 187 windows were never checked.
 
+``scripts/drc_windows.py --names --map`` also names each window by its column
+from the west edge and its row from the south edge, both counted from 0, so
+``c00r00`` is the south-west corner and ``c14r20`` the north-east. Run on the
+five sign-off folders, the release run's first, it drew the grid below. Each
+checked window carries the draw that first checked it (1 for the release run,
+2 to 5 for the seeds), and the column numbers above the grid show their last
+digit only::
+
+          0 1 2 3 4 5 6 7 8 9 0 1 2 3 4
+      r20 . . . . . . . . . . . . . . 4
+      r19 . . . . . . . . . . . . . . .
+      r18 . . . . . . . . . . . . . 5 .
+      r17 1 . . 1 1 . . . . . . . . . .
+      r16 . . 4 1 2 . . 2 . . 2 3 . . .
+      r15 . . . 5 1 . . 2 . . 1 3 . . .
+      r14 2 . . 2 4 2 . 3 . . . 1 . . 3
+      r13 2 . 5 2 1 . . 2 . . 3 3 . . 1
+      r12 2 4 . 1 3 . . 1 4 . 3 . . . 2
+      r11 4 1 3 1 3 1 . 3 2 2 1 5 1 1 1
+      r10 3 1 1 1 2 1 1 1 1 2 1 1 1 1 2
+      r09 4 1 1 1 4 1 1 3 2 4 2 1 1 1 3
+      r08 1 . . 2 1 1 . . 2 . 3 . . . 2
+      r07 1 . . 1 1 . . 1 . 1 1 5 . 1 1
+      r06 3 5 . 1 1 . . 1 . . 2 1 . . 1
+      r05 . . . 1 1 . . 1 . . 1 2 . . 1
+      r04 . . 2 1 4 . . 1 . . 1 2 . . 3
+      r03 . . . 3 2 . . . . . 1 4 . . .
+      r02 . . . 1 . . . . . . . . . . 3
+      r01 . . . . 2 . . . . . . . . . .
+      r00 . . . . . . 3 . . . . . . . .
+   drc_windows: 128 of the die's 315 windows covered
+
+The release run checked these 63 windows::
+
+   c00r07 c00r08 c00r17 c01r09 c01r10 c01r11 c02r09 c02r10
+   c03r02 c03r04 c03r05 c03r06 c03r07 c03r09 c03r10 c03r11
+   c03r12 c03r16 c03r17 c04r05 c04r06 c04r07 c04r08 c04r13
+   c04r15 c04r17 c05r08 c05r09 c05r10 c05r11 c06r09 c06r10
+   c07r04 c07r05 c07r06 c07r07 c07r10 c07r12 c08r10 c09r07
+   c10r03 c10r04 c10r05 c10r07 c10r10 c10r11 c10r15 c11r06
+   c11r09 c11r10 c11r14 c12r09 c12r10 c12r11 c13r07 c13r09
+   c13r10 c13r11 c14r05 c14r06 c14r07 c14r11 c14r13
+
+The new windows of the draws add up to 63 + 28 + 20 + 11 + 6 = 128, as in the
+table. The draws fall mostly on the middle band, the bank channels, the spine
+and the side columns. Of the 187 windows never checked, 126 lie more than half
+over an SRAM (from the SRAM placements of the final DEF), where the GDS holds
+an empty cell, and the other 61 lie mostly over standard cells. With ``--markers`` the script
+also places each window from the middle of the stock markers in its DRC report,
+and all 315 windows of the five draws fell where the straps and rails put them.
+
+The script stops with exit status 1 when a window cannot be placed. It was run
+on a drc folder holding three windows of the release run and an empty
+``window3.gds``, and on a folder whose one window had the report of another
+window beside it::
+
+   drc_windows: FAIL cannot read bad/drc/window3.gds: Stream has unknown format: bad/drc/window3.gds in Layout.read
+   drc_windows: FAIL swap/drc/window0.gds is placed at c03r10, its markers at c08r10
+
 Not judged or estimated
 -----------------------
 
@@ -517,7 +576,8 @@ Not judged or estimated
 * The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's metal
   and vias to the cell pins, and took the SRAMs as their LEF pins.
 * The DRC deck ran on 63 of the die's 315 windows in the release run, and on
-  128 over five draws (section release-1.0 DRC on four more draws). 43,243
+  128 over five draws (section release-1.0 DRC on four more draws), which
+  leaves 61 windows that lie mostly over standard cells unchecked. 43,243
   markers of the release run lie in 12 rules that stock blocks break too, and
   were not judged.
 * Equivalence and the RTL comparison hold ``scan_en`` at 0; shift mode is covered

@@ -8,24 +8,77 @@
 
 import argparse
 import glob
+import re
 import statistics
 import sys
 
 import klayout.db as db
 
 
+def fail(message):
+    sys.exit(f"drc_windows: FAIL {message}")
+
+
 def window_of(path, width, height, columns, rows):
     layout = db.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"cannot read {path}: {error}")
+    if layout.cells() == 0:
+        fail(f"no cell in {path} to place it")
     top = layout.top_cell()
     boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
     tall = [box for box in boxes if not box.empty() and box.height() > height / 2 and box.width() < width / columns * 2]
     wide = [box for box in boxes if not box.empty() and box.width() > width / 2 and box.height() < height / rows * 2]
     if not tall or not wide:
-        sys.exit(f"drc_windows: FAIL no strap or rail in {path} to place it")
+        fail(f"no strap or rail in {path} to place it")
     x = statistics.median((box.left + box.right) / 2 for box in tall)
     y = statistics.median((box.bottom + box.top) / 2 for box in wide)
+    column = int(x // (width / columns))
+    row = int(y // (height / rows))
+    if not (0 <= column < columns and 0 <= row < rows):
+        fail(f"{path} falls at x {x:.2f} um, y {y:.2f} um, off the {columns} by {rows} grid")
+    return column, row
+
+
+# Place a window again from the middle of the markers in its DRC report
+def marker_window(path, width, height, columns, rows):
+    report = path[:-len(".gds")] + ".lyrdb"
+    try:
+        with open(report) as file:
+            text = file.read()
+    except OSError as error:
+        fail(f"cannot read the report of {path}: {error}")
+    points = [(float(x), float(y)) for x, y in re.findall(r"\((-?[0-9.]+),(-?[0-9.]+)[;)]", text)]
+    if not points:
+        return None
+    x = statistics.median(point[0] for point in points)
+    y = statistics.median(point[1] for point in points)
     return int(x // (width / columns)), int(y // (height / rows))
+
+
+# Name a window by column from the west and row from the south
+def name_of(window):
+    column, row = window
+    return f"c{column:02d}r{row:02d}"
+
+
+# Print names eight to a line, sorted by column and then row
+def print_names(run, windows):
+    names = sorted(name_of(window) for window in windows)
+    print(f"drc_windows: {run}: names")
+    for start in range(0, len(names), 8):
+        print("   " + " ".join(names[start:start + 8]))
+
+
+# Draw the grid north up, each window marked with the first run that covered it
+def print_map(first_run, columns, rows):
+    print("drc_windows: first run to cover each window, north up, '.' never")
+    print("       " + " ".join(f"{column:02d}"[-1] for column in range(columns)))
+    for row in reversed(range(rows)):
+        marks = [first_run.get((column, row), ".") for column in range(columns)]
+        print(f"   r{row:02d} " + " ".join(str(mark) for mark in marks))
 
 
 def main():
@@ -33,23 +86,49 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, default=[15, 21], metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--names", action="store_true", help="name each run's windows, such as c03r17")
+    parser.add_argument("--map", action="store_true", help="draw the grid with the run that first covered each window")
+    parser.add_argument("--markers", action="store_true", help="check each place against the markers of the window's report")
     arguments = parser.parse_args()
     width, height = arguments.die
     columns, rows = arguments.grid
 
     # Place every window of every run
-    covered = set()
-    for run in arguments.runs:
+    first_run = {}
+    for number, run in enumerate(arguments.runs, start=1):
         paths = sorted(glob.glob(f"{run}/drc/window*.gds"))
         if not paths:
-            sys.exit(f"drc_windows: FAIL no window GDS in {run}/drc")
-        windows = {window_of(path, width, height, columns, rows) for path in paths}
+            fail(f"no window GDS in {run}/drc")
+        print(f"drc_windows: {run}: placing {len(paths)} windows")
+        places = {path: window_of(path, width, height, columns, rows) for path in paths}
+        windows = set(places.values())
         if len(windows) != len(paths):
-            sys.exit(f"drc_windows: FAIL {len(paths)} windows in {run} fall on {len(windows)} places of the grid")
-        new = len(windows - covered)
-        covered |= windows
-        print(f"drc_windows: {run}: {len(windows)} windows, {new} not in an earlier run")
-    print(f"drc_windows: {len(covered)} of the die's {columns * rows} windows covered")
+            fail(f"{len(paths)} windows in {run} fall on {len(windows)} places of the grid")
+
+        # Compare with the markers, where the report has any
+        if arguments.markers:
+            unmarked = 0
+            for path, place in places.items():
+                marked = marker_window(path, width, height, columns, rows)
+                if marked is None:
+                    unmarked += 1
+                elif marked != place:
+                    fail(f"{path} is placed at {name_of(place)}, its markers at {name_of(marked)}")
+            if unmarked == len(paths):
+                fail(f"no marker in any report of {run} to check the places against")
+            print(f"drc_windows: {run}: {len(paths) - unmarked} places agree with their markers, {unmarked} windows have none")
+
+        new = windows - first_run.keys()
+        for window in new:
+            first_run[window] = number
+        print(f"drc_windows: {run}: {len(windows)} windows, {len(new)} not in an earlier run")
+        if arguments.names:
+            print_names(run, windows)
+
+    # Sum up the draws
+    if arguments.map:
+        print_map(first_run, columns, rows)
+    print(f"drc_windows: {len(first_run)} of the die's {columns * rows} windows covered")
 
 
 if __name__ == "__main__":
