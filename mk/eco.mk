@@ -43,13 +43,16 @@ $(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_pat
 	python3 scripts/eco_cones.py --liberty $(KIT_LIB_SS) --before $(FINAL_NETLIST) \
 		--after $(BUILD)/eco/synth/$(TOP).v --exact $(ECO_MODULE_PREFIXES) --tcl $@ --report $(ECO_ESTIMATE)
 
-# Release 1.1 views against 1.0's: no pin may change, and the Liberty arcs that
-# moved most at SS are listed
+# Release 1.1 views against 1.0's, or another pair of views: no pin may change, and
+# the Liberty arcs that moved most at SS are listed
 .PHONY: compare-views
 
+COMPARE_BEFORE ?= $(BUILD)/views
+COMPARE_AFTER ?= $(ECO_DIR)/views
+
 compare-views:
-	python3 scripts/compare_views.py --lef $(BUILD)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef \
-		--lib $(BUILD)/views/$(TOP)_ss.lib $(ECO_DIR)/views/$(TOP)_ss.lib
+	python3 scripts/compare_views.py --lef $(COMPARE_BEFORE)/$(TOP).lef $(COMPARE_AFTER)/$(TOP).lef \
+		--lib $(COMPARE_BEFORE)/$(TOP)_ss.lib $(COMPARE_AFTER)/$(TOP)_ss.lib
 
 # Picture of the release 1.1 layout with the cells of the functional patch marked
 .PHONY: eco-picture

@@ -35,3 +35,17 @@ grade-source-case:
 	  cat $(GRADE_CASE_DIR)/renamed.log; \
 	  echo "grade-source-case: PASS, the writer refused the renamed period line"; \
 	fi
+
+# Checks on the grade's placed design, as CI runs them for 1.0
+.PHONY: grade-check-floorplan grade-equivalence grade-early
+
+grade-check-floorplan: grade-place
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_LAYOUT)
+
+grade-equivalence: grade-place
+	$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_FLOW_WORK)/results/placed.v \
+		RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(GRADE_SYNTH_DIR)/stages
+
+grade-early: grade-place
+	signoff run signoff/$(TOP)_1000.toml --early $(GRADE_FLOW_WORK)/results/placed.def \
+		--out $(BUILD)/signoff/$(TOP)_1000_early -j 8

@@ -16,6 +16,17 @@ SIGNOFF_ECO_SETTINGS = FLOW_WORK=$(ECO_FLOW_WORK) CHECK_DIR=$(ECO_DIR)/checks VI
 	RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1_1 \
 	SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_1_1.log -o $(ECO_RESULTS)/6_final.odb
 
+# Release 2.0, signed off on its own layout with the same own checks, its clock held
+# to 1.1's mean arrival, its views compared with 1.1's and its SRAM margins at 1000 ps.
+# Skew may take 10% of the period, and a bank's branch 5% of the 965 ps budget.
+SIGNOFF_GRADE_CONFIG := signoff/$(TOP)_1000.toml
+SIGNOFF_GRADE_STEPS := views compare-views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan \
+	sram-margins run-figures
+SIGNOFF_GRADE_SETTINGS = $(GRADE_LAYOUT) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_GRADE_CONFIG) \
+	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1000 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_1000.log \
+	COMPARE_BEFORE=$(ECO_DIR)/views COMPARE_AFTER=$(GRADE_DIR)/views CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks \
+	CLOCK_LIMITS="skew=100 branch_offset=48" -o $(GRADE_RESULTS)/6_final.odb
+
 .PHONY: signoff signoff-run release
 
 # Build every stage to GDS, then run each step even after one fails, and repeat
@@ -27,8 +38,9 @@ signoff:
 	fi
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory grade-final
 	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
-	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) 2>&1 | \
+	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
@@ -56,6 +68,16 @@ signoff-eco-step-%:
 	  echo "signoff: 1.1-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
 	fi
 
+# One step of release 2.0 on its final netlist and DEF
+signoff-grade-step-%:
+	@echo "signoff: make $* for release 2.0"
+	@if $(MAKE) --no-print-directory $* $(SIGNOFF_GRADE_SETTINGS) NETLIST=$(GRADE_RESULTS)/6_final.v \
+	    CELL_DEF=$(GRADE_FLOW_WORK)/results/final.def FLOORPLAN_DEF=$(GRADE_FLOW_WORK)/results/final.def; then \
+	  echo "signoff: 2.0-$* PASS$(SIGNOFF_DRY_RUN)"; \
+	else \
+	  echo "signoff: 2.0-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
+	fi
+
 # The whole sign-off run, which passes only on its last line SIGNOFF PASS (OPEN and PARTIAL exit 0)
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_LOG))
@@ -69,6 +91,6 @@ signoff-run:
 
 sram-margins:
 	@MARGIN_LIBS="$(KIT_LIB_SS)" MARGIN_NETLIST=$(VIEWS_DIR)/$(TOP)_timing.v MARGIN_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef \
-	  MARGIN_SDC=$(FUNC_SDC) sta -no_splash -exit scripts/sram_margins.tcl > $(BUILD)/sram_margins.log 2>&1; \
-	status=$$?; grep -E '^sram_margins:|Error' $(BUILD)/sram_margins.log; \
-	test $$status -eq 0 && grep -q '^sram_margins: capture slack' $(BUILD)/sram_margins.log
+	  MARGIN_SDC=$(FUNC_SDC) sta -no_splash -exit scripts/sram_margins.tcl > $(VIEWS_DIR)/sram_margins.log 2>&1; \
+	status=$$?; grep -E '^sram_margins:|Error' $(VIEWS_DIR)/sram_margins.log; \
+	test $$status -eq 0 && grep -q '^sram_margins: capture slack' $(VIEWS_DIR)/sram_margins.log

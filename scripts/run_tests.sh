@@ -52,6 +52,15 @@ step floorplan make check-floorplan
 step equivalence make equivalence NETLIST=build/flow/results/placed.v
 step early signoff_step build/signoff/ci_early --early build/flow/results/placed.def
 
+# Release 2.0: the grade's sources, synthesis at 1000 ps and placement, with its checks
+step grade_source make grade-source
+step grade_source_case make grade-source-case
+step grade_synthesis make grade-synth
+step grade_placement make grade-place
+step grade_floorplan make grade-check-floorplan
+step grade_equivalence make grade-equivalence
+step grade_early make grade-early
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
