@@ -195,8 +195,9 @@ switch $step {
       if {[llength $object] != 1} {
         fail "no single pin or port named $name"
       }
+      # An output pin with no net reads back as the net NULL
       set net [get_nets -quiet -of_objects $object]
-      if {[llength $net] == 0} {
+      if {[llength $net] == 0 || $net eq "NULL"} {
         incr open_outputs
         continue
       }
