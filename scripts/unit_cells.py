@@ -141,19 +141,24 @@ def main():
     count = collections.Counter()
     registers = collections.Counter()
     area = collections.Counter()
+    lvt = collections.Counter()
+    slvt = collections.Counter()
     for index, (master, name, connections) in enumerate(instances):
         owner = unit.get(index, "driving no register or port")
         count[owner] += 1
         registers[owner] += cells[master]["register"]
         area[owner] += cells[master]["area"]
+        lvt[owner] += master.endswith("_L")
+        slvt[owner] += master.endswith("_SL")
     order = [name for name, _ in UNITS]
     order[order.index("bank SRAMs") + 1:1] = ["bank SRAM address and write data"]
     order.append("driving no register or port")
-    print(f"{'unit':36s} {'cells':>7s} {'registers':>9s} {'area_um2':>10s}")
+    print(f"{'unit':36s} {'cells':>7s} {'registers':>9s} {'area_um2':>10s} {'LVT':>6s} {'SLVT':>6s}")
     for owner in order:
         if count[owner]:
-            print(f"{owner:36s} {count[owner]:7d} {registers[owner]:9d} {area[owner]:10.1f}")
-    print(f"{'total':36s} {sum(count.values()):7d} {sum(registers.values()):9d} {sum(area.values()):10.1f}")
+            print(f"{owner:36s} {count[owner]:7d} {registers[owner]:9d} {area[owner]:10.1f} {lvt[owner]:6d} {slvt[owner]:6d}")
+    print(f"{'total':36s} {sum(count.values()):7d} {sum(registers.values()):9d} {sum(area.values()):10.1f}"
+          f" {sum(lvt.values()):6d} {sum(slvt.values()):6d}")
 
 
 if __name__ == "__main__":
