@@ -172,6 +172,23 @@ if {[info exists ::env(CLOCK_MEAN_REFERENCE)] && $::env(CLOCK_MEAN_REFERENCE) ne
   }
 }
 
+# Report the SRAM clock pins against the registers, since an offset there is useful skew
+set sram_offsets {}
+set register_arrivals {}
+dict for {name value} $arrival {
+  if {[string match fakeram* [get_property [get_cells $name] ref_name]]} {
+    lappend sram_offsets $value
+  } else {
+    lappend register_arrivals $value
+  }
+}
+if {[llength $sram_offsets] > 0} {
+  set register_mean [mean $register_arrivals]
+  set sram_offsets [lmap value $sram_offsets { expr {$value - $register_mean} }]
+  puts [format "check_clocks: %d SRAM clock pins, %+.1f to %+.1f ps from the registers' mean of %.1f ps" \
+    [llength $sram_offsets] [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets] $register_mean]
+}
+
 # Each gated branch against the ungated registers
 set ungated_mean [mean $ungated_arrivals]
 puts [format "check_clocks: %d ungated registers, mean %.1f ps, %.1f to %.1f ps" [llength $ungated_arrivals] \
