@@ -12,7 +12,7 @@ KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7
 POPPY := poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_OPENROAD := openroad -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-clocks check-clocks-case check-m7 check-m7-case
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-clocks check-clocks-case check-clocks-reference-case check-m7 check-m7-case
 
 # Kit cell models for every threshold
 # The kit models the RVT cells only, so the LVT and SLVT copies are the same models
@@ -221,6 +221,26 @@ check-clocks-case:
 	fi
 
 check-clocks-case: CLOCK_LIMITS = skew=5
+
+# Show the check failing against a reference whose means lie 12 ps above this layout's,
+# from the layout's own check-clocks logs
+CLOCK_REFERENCE_CASE = $(CHECK_DIR)/clocks_reference_case
+
+check-clocks-reference-case:
+	@mkdir -p $(CLOCK_REFERENCE_CASE)/reference
+	@for corner in ss ff; do \
+	  awk '/^check_clocks: pass [0-9]* registers and SRAMs, / { sub(/mean [0-9.]+ ps/, sprintf("mean %.1f ps", $$0 ~ /mean/ ? substr($$0, index($$0, "mean ") + 5) + 12 : 0)) } { print }' \
+	    $(CHECK_DIR)/clocks/$$corner.log > $(CLOCK_REFERENCE_CASE)/reference/$$corner.log || exit 1; \
+	done
+	@if ( $(call check_clocks,$(CLOCK_REFERENCE_CASE)) ); then \
+	  echo "check-clocks-reference-case: FAIL, the shifted mean was not caught"; exit 1; \
+	elif grep -q "FAIL mean .* over 10 ps" $(CLOCK_REFERENCE_CASE)/ss.log $(CLOCK_REFERENCE_CASE)/ff.log; then \
+	  echo "check-clocks-reference-case: PASS, the check refused the mean 12 ps from the reference"; \
+	else \
+	  echo "check-clocks-reference-case: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
+check-clocks-reference-case: CLOCK_REFERENCE = $(CLOCK_REFERENCE_CASE)/reference
 
 # M7 groups of the final layout
 M7_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)"
