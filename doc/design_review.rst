@@ -196,9 +196,82 @@ written. The table gives the test or run that covers each fix.
        crosses the die. The ECO's timing repair met the paths.
      - Release 1.1 sign-off run (setup at SS on the ECO layout)
 
+   * - 18
+     - Release 2.0. The SRAM read into the modify register has -116.4 ps at
+       1000 ps, and the plan leaned on useful skew at the SRAMs to close it.
+       The path from a bank's table initialisation register to its SRAM
+       address had +195.3 ps at 1176.5 ps (+195.2 ps on the 1.1 views) and
+       keeps only +18.7 ps at 1000 ps, so an SRAM clock taken 116.4 ps early
+       leaves it at -97.7 ps.
+     - Serious
+     - The SRAM clock pins are taken at most about 15 ps earlier than the
+       bank registers, unless the paths into the SRAM are made faster first.
+       The threshold-voltage assignment closes about 100 ps of the read path
+       alone.
+     - Routed timing of the grade at SS on paths launched and captured at an
+       SRAM, and the grade's SRAM margins table (run release-2.0)
+   * - 19
+     - Release 2.0. A bank clock gate is clocked about 140 ps before the
+       registers that drive its enable. The worst enable path had +167 ps at
+       1176.5 ps, which is about -10 ps at 1000 ps with the RTL's RVT
+       ``ICGx3``.
+     - Minor
+     - The enable logic is part of the threshold-voltage assignment, and
+       layout may swap the gate for the LVT ``ICGx3`` (about 15 ps less
+       setup) or place it nearer its enable logic.
+     - Sign-off's clock-gating and slack checks on the grade (run
+       release-2.0)
+   * - 20
+     - Release 2.0. The chip's grid was given 2.3% of the 3% per rail, on top
+       of the block's 0.70%. Dynamic power rises by 1.18 times at 1.0 GHz and
+       moves the block's drop to about 0.76 to 0.82%, so the total can reach
+       3.1%.
+     - Minor
+     - The grade's drop is reported at 1.0 GHz, and the chip's share is 3%
+       less the larger of the two grades' drops.
+     - Sign-off's ir check on the grade (run release-2.0), and the
+       integration notes
+   * - 21
+     - Release 2.0. The chip balances its clock against the block's mean
+       register insertion delay, 285.9 ps at SS and 165.4 ps at FF on the
+       release 1.1 layout. Two trees on one placement (runs clock-0 and clock-1)
+       differed by 43 ps, which in a chip balanced to 1.1 puts the grant
+       outputs at 633 ps against the engines' 590 ps.
+     - Minor
+     - The grade's mean insertion delay at SS and at FF stays within 10 ps of
+       that of 1.1, held by the project's clock check.
+     - The clock check on the grade's final layout (run release-2.0), its
+       failing case ``make check-clocks-reference-case``, and the clock table
+       of the integration notes
+   * - 22
+     - Release 2.0. The first layout of the grade (run g1000-0) met timing, but
+       its tree on the new placement clocked the registers 14.6 ps earlier
+       than 1.1's at SS on average (5.9 ps at FF), past the bound of finding 21.
+     - Minor
+     - One LVT buffer between the ``clk`` port and the tree's root, inserted
+       after the tree is built, delays every sink alike by about 14 ps at SS
+       and 8 ps at FF.
+     - The clock check on the grade's final layout (runs g1000-2 and
+       release-2.0)
+   * - 23
+     - Release 2.0. With the root buffer in place (run g1000-1), setup at SS
+       fell from +57.7 ps to +24.9 ps. Timing repair behind the tree aims at
+       zero slack on the placement estimate, which reads up to 65 ps
+       optimistic on this block, and sizes cells down to RVT until it gets
+       there, so a small change to the tree moved its result by 33 ps.
+     - Minor
+     - Setup repair behind the tree is repeated with a margin of 25 ps on
+       the estimate, and the layout settings are part of the stage stamps.
+     - Runs g1000-2 and release-2.0 (+62.7 ps at sign-off)
+
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
 Findings 15 to 17 came from the BANK_STATUS change of release 1.1.
+Findings 18 to 21 came from the review of the plan of release 2.0, the
+1.0 GHz grade, and changed its budgets, its SRAM clock offset and its
+targets for IR drop and clock insertion before synthesis (*Liger-OLM release
+2.0*). Findings 22 and 23 came from the grade's layout runs (Release 2.0
+runs).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

@@ -16,3 +16,4 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    model_check
    verification
    release_1_1
+   release_2_0

@@ -204,8 +204,11 @@ and ``VSS`` at x 5.08 to 145.08 um every 20 um (8 straps). M8 and M9 carry
 supplies only. Connect the chip's grid to every strap.
 
 The specification allows 3% of static IR drop per rail. The block's own drop,
-fed at its M9 pins with ideal supplies, is 0.70% (4.9 mV, run release-1.0), so
-the chip's grid may take the rest, 2.3%, down to the M9 pins. The block draws
+fed at its M9 pins with ideal supplies, is 0.70% (4.9 mV, run release-1.0) at
+850 MHz and 0.95% (6.6 mV, run g1000-2) in the 1.0 GHz grade of release 2.0.
+A chip that may carry either grade must therefore keep its own grid's drop down
+to the M9 pins within 3% less the larger of the two, 2.05%. A chip that carries
+only release 1.0 or 1.1 keeps the 2.3% that those releases allowed. The block draws
 76.9 mW at TT with the workload run's activity. Of that, sign-off puts 58.3 mW
 in the eight SRAMs, because it adds the specification's 5 mW for each SRAM to
 the power that the SRAM's Liberty gives. The IR figure is therefore taken at
@@ -248,7 +251,7 @@ Clock, modes and scan
 ---------------------
 
 The block has one clock port, ``clk``, and no asynchronous clock. It carries
-the core clock (``core_clk``, 850 MHz) in the ``func`` mode and the scan shift
+the core clock (``core_clk``, 850 MHz, or 1.0 GHz in release 2.0) in the ``func`` mode and the scan shift
 clock (``scan_clk``, 100 MHz) in the ``shift`` mode. The two modes are
 exclusive and are told apart by ``scan_en``, which the constraints hold by
 case analysis (0 in ``func``, 1 in ``shift``). Keep ``scan_en`` low in
@@ -406,6 +409,82 @@ are written to ``build/eco/views`` and are read back as 1.0's are.
    * - SRAM margins
      - The same worst paths, with +60.1 ps launched at an SRAM and +195.2 ps
        captured at one (``make sram-margins VIEWS_DIR=build/eco/views``).
+
+
+Release 2.0, the 1.0 GHz grade
+------------------------------
+
+Release 2.0 has the function and abstract of release 1.1 and is laid out again
+for a 1000 ps core clock (*Liger-OLM release 2.0*). You can put either grade in
+the same place: the pins, their order, the outline, the M7 groups and the supply
+straps are equal, and both grades clock their registers at the same mean
+arrival within 10 ps. Its views are written to ``build/grade/views`` and are read
+back as 1.0's are. Figures below are from run g1000-2 (Release 2.0 runs) unless
+another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View or figure
+     - Change from release 1.1
+   * - Pins and LEF
+     - None. ``make compare-views`` with 1.1's views before the grade's finds
+       all 417 pin shapes equal, and sign-off's frozen check keeps the pins,
+       their order and the outline of the 1.1 layout.
+   * - Netlist
+     - New. 34,451 logic cells at synthesis and 41,515 placed, against 36,035
+       and 44,399 in 1.1. SLVT is 1.74% of the logic cells.
+   * - Scan chains
+     - The same eight chains with the same lengths and inversions: chains 2,
+       5 and 7 hold 911 flops and invert, the other five hold 910 and do not.
+   * - Liberty
+     - Every arc stays, with new values. At SS, 20 ps of transition and 5 fF of
+       load, the largest input setup falls from 166.2 ps (``req2_valid``) to
+       73.1 ps (``req3_valid``), the largest clock-to-output from 574.7 ps
+       (``scan_out[3]``) to 515.8 ps (``gnt1_data[29]``), and the largest
+       input hold rises from 176.6 ps to 206.2 ps (``scan_in[0]``), 126.2 ps
+       at FF. Each hold stays below the mean clock arrival, from which the
+       inputs' budgets count.
+   * - Mean register clock arrival
+     - See the table below.
+   * - Power at TT, workload activity
+     - 83.3 mW at 1.0 GHz against 76.9 mW at 850 MHz: 61.4 mW in the SRAMs
+       (58.3 mW), 4.2 mW in the clock tree (3.6 mW) and 1.04 mW of leakage
+       (1.04 mW).
+   * - Static IR drop
+     - VDD 0.95% and VSS 0.93% (6.6 and 6.5 mV), against 0.70% on both rails
+       in 1.1. See Supplies and IR drop for the chip's share.
+   * - SRAM margins at SS
+     - Launched at an SRAM +62.7 ps (``g_bank[0]`` read data bit 40), so the
+       SRAM's derated clock-to-output of 239.8 ps may grow by 26%. Captured at
+       an SRAM +154.8 ps (``g_bank[6]`` address bit 5). The SRAM clock pins lie
+       within -3.6 and +2.5 ps of the registers' mean arrival, with no planned
+       offset.
+
+The chip balances its clock against the block's mean register arrival. The
+project's clock check measures it on the final layout of each grade at SS and
+FF (``make check-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1 (run release-1.1)
+     - Release 2.0 (run g1000-2)
+     - Difference
+   * - SS
+     - 285.9 ps
+     - 285.0 ps
+     - -0.9 ps
+   * - FF
+     - 165.4 ps
+     - 167.7 ps
+     - +2.3 ps
+
+The grade reaches this through one LVT buffer between the ``clk`` port and the
+root of its tree. A chip balanced to release 1.1 therefore sees each port budget
+of the grade move by under 3 ps.
 
 
 Hand-off views

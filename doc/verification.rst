@@ -341,6 +341,30 @@ rest of the run sharing the machine. The mutant draw did not land on the new
 decode, so the directed cases alone test it. CI runs the same checks on the
 patched copy.
 
+Release 2.0
+-----------
+
+The 1.0 GHz grade runs the release 1.1 sources, bench and cases unchanged, with
+the clock period of its design file at 1.0 ns (Liger-OLM release 2.0). The
+bench counts cycles, so its figures are those of 1.1: 3.13 operations per cycle
+and 5 cycles from release to grant. In the run g1000-2 (Release 2.0 runs)
+sign-off measured 100% of lines and branches again, caught 30 of 30 mutants
+and 19 of 20 in control logic, with 108 surviving as in 1.1, and passed the
+gate-level simulation of the grade's own netlist at its period. The
+equivalence checker proved the grade's placed netlist equal to the patched
+RTL with ``scan_en`` at 0 (``make grade-equivalence``), and CI repeats that
+proof.
+
+The project's own checks run on the grade's final layout as on 1.0's, with
+two changes. The clock check holds the mean register arrival at SS and FF
+within 10 ps of the 1.1 layout's, read from 1.1's own clock check, with the
+skew limit at 10% of 1000 ps (100 ps) and a bank branch's offset at 48 ps.
+``make check-clocks-reference-case`` shows it failing against a reference
+whose means lie 12 ps above the layout's, and the grade's first layout failed
+it for real at -14.6 ps (run g1000-0). ``make compare-views`` compares the
+grade's views with 1.1's, and ``make sram-margins`` runs on the grade's views
+at 1000 ps.
+
 Project checks
 --------------
 

@@ -155,6 +155,34 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 21 and 3 tracks (ECO stages)
      - 0
      - 5,700
+   * - g1000-0
+     - release 1.1 sources at 1000 ps, effort high, 34,460 cells
+     - final, GDS; sign-off slack, electrical, clocks and constraints only (PASS)
+     - +58.0 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - g1000-1
+     - as g1000-0, one buffer below the clk port
+     - final, GDS, flow's timer only
+     - +24.9
+     - 0
+     - +12.9
+     - not recorded
+     - not run
+     - not recorded
+   * - g1000-2
+     - as g1000-1, setup repair behind the tree at a 25 ps margin
+     - final, GDS, whole sign-off run (FAIL only on the missing record, then
+       recorded) and own checks
+     - +62.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 22 tracks, tightest 110%
+     - 0
+     - 5,640
 
    * - release-1.1
      - as eco11-1 on the rebuilt release-1.0, clean checkout of commit af7ecb4
@@ -166,6 +194,34 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 21 and 3 tracks (ECO stages)
      - 0
      - 5,700
+   * - g1000-0
+     - release 1.1 sources at 1000 ps, effort high, 34,460 cells
+     - final, GDS; sign-off slack, electrical, clocks and constraints only (PASS)
+     - +58.0 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - g1000-1
+     - as g1000-0, one buffer below the clk port
+     - final, GDS, flow's timer only
+     - +24.9
+     - 0
+     - +12.9
+     - not recorded
+     - not run
+     - not recorded
+   * - g1000-2
+     - as g1000-1, setup repair behind the tree at a 25 ps margin
+     - final, GDS, whole sign-off run (FAIL only on the missing record, then
+       recorded) and own checks
+     - +62.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 22 tracks, tightest 110%
+     - 0
+     - 5,640
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -187,6 +243,9 @@ band and the channel mouths, and falls off deeper in the channels and along the
 spine. The congestion estimate peaks in the middle band near the west column,
 where the request crossbar meets the port registers.
 
+``olm_slice_1000_final.png`` is the routed layout of run g1000-2, from ``make
+layout-picture`` on the grade's final DEF.
+
 ``olm_slice_1_1_eco_cells.png`` is made by ``make eco-picture``
 (``scripts/eco_picture.tcl``) from the final DEF of release 1.1 (run eco11-1),
 with the 184 cells of the functional patch marked in red, without wiring, fill
@@ -202,3 +261,5 @@ Records
 * The ECO stage and its trial (eco-0 to eco-2): `ECO runs <eco.rst>`_.
 * The clock tree (clock-0 to clock-2): `Clock tree runs <clock_tree.rst>`_.
 * Release 1.1, the functional ECO (eco11-0, eco11-1) and its release run release-1.1: `Release 1.1 ECO runs <eco_1_1.rst>`_.
+* The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
+* Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
