@@ -16,6 +16,23 @@ olm_slice,setup_slack_ns,0.060096
 olm_slice,synth_cells,36251
 olm_slice,timed_endpoints,31636
 olm_slice,wire_length_um,448021
+olm_slice_1000,bench_new_flows_per_cycle,0.588
+olm_slice_1000,bench_ops_per_cycle,3.13
+olm_slice_1000,bench_release_grant_cycles,5
+olm_slice_1000,bench_turnover_ops_per_cycle,3.07
+olm_slice_1000,cell_area_um2,5640.19
+olm_slice_1000,core_area_um2,29760.7
+olm_slice_1000,die_area_um2,30521.2
+olm_slice_1000,die_aspect,1.39416
+olm_slice_1000,excepted_endpoints,0
+olm_slice_1000,exceptions,2
+olm_slice_1000,hold_slack_ns,0.01209
+olm_slice_1000,period_ns,1
+olm_slice_1000,power_mw,83.287
+olm_slice_1000,setup_slack_ns,0.06269
+olm_slice_1000,synth_cells,34460
+olm_slice_1000,timed_endpoints,31636
+olm_slice_1000,wire_length_um,440203
 olm_slice_1_1,bench_new_flows_per_cycle,0.588
 olm_slice_1_1,bench_ops_per_cycle,3.13
 olm_slice_1_1,bench_release_grant_cycles,5
