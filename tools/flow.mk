@@ -46,6 +46,18 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 CHECK_ENV = RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
 	SDC_FILE=$(FLOW_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk
 
+# Refuse a build folder that stages with other stamps built, since its databases
+# would then be newer than this set's stamps and never be redone
+FLOW_OWNER = $(FLOW_WORK)/stamps_owner
+
+$(FLOW_OWNER): FORCE
+	@mkdir -p $(@D)
+	@owner="$(FLOW_STAMP) $(FLOW_EXTRA_SCRIPTS)"; \
+	if [ -f $@ ] && [ "$$(cat $@)" != "$$owner" ]; then \
+	  echo "flow: FAIL $(FLOW_WORK) was built by the stages '$$(cat $@)', not '$$owner'"; exit 1; \
+	fi; \
+	echo "$$owner" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Keep the layout settings of a build folder in a file of its own, so that the stamps follow their values
 ifneq ($(FLOW_SETTINGS),)
 $(FLOW_SETTINGS_FILE): FORCE
@@ -69,7 +81,7 @@ endef
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW_STAMP)floorplan,$(strip $(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))))
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW_STAMP)floorplan,$(strip $(FLOW_NETLIST) $(FLOW_SDC) $(KIT_LIB_SS) $(KIT_LEF) $(FLOORPLAN_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE)))) | $(FLOW_OWNER)
 	@echo "flow: floorplan of $(FLOW_NETLIST)"
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -79,7 +91,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(call stamp,$(FLOW
 
 place: $(PLACED_DEF)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_STAMP)place,$(strip $(PLACE_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))))
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_STAMP)place,$(strip $(PLACE_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE)))) | $(FLOW_OWNER)
 	@echo "flow: placement"
 	$(ORFS) do-place
 	$(call scan_log,$(FLOW_LOGS)/3_[1-5]_*.log)
@@ -92,13 +104,13 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_STAMP)cts,$(CTS_SCRIPTS))
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_STAMP)cts,$(CTS_SCRIPTS)) | $(FLOW_OWNER)
 	$(ORFS) do-cts
 	$(call scan_log,$(FLOW_LOGS)/4_*.log)
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb | $(FLOW_OWNER)
 	$(ORFS) do-route
 	$(call scan_log,$(FLOW_LOGS)/5_*.log)
 
@@ -121,7 +133,7 @@ $(ECO_SETTINGS): FORCE
 
 $(BUILD)/stamps/$(FLOW_STAMP)eco.sha: $(ECO_SETTINGS)
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,$(FLOW_STAMP)eco,$(ECO_SCRIPTS) $(ECO_SETTINGS))
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,$(FLOW_STAMP)eco,$(ECO_SCRIPTS) $(ECO_SETTINGS)) | $(FLOW_OWNER)
 	@echo "flow: ECO on the routed database"
 	rm -f $@
 	ECO_INPUT=$< ECO_OUTPUT=$@ $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
@@ -151,7 +163,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 
 # The stock final stage begins with density fill, which only copies 5_route.odb while
 # USE_FILL is off. Put the ECO's database in its place and run the rest.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,$(FLOW_STAMP)final,$(FINAL_SCRIPTS))
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(call stamp,$(FLOW_STAMP)final,$(FINAL_SCRIPTS)) | $(FLOW_OWNER)
 	@fill="$$($(ORFS) print-USE_FILL)" || exit 1; \
 	case "$$fill" in *"USE_FILL: 0"*) ;; *) echo "flow: the final stage skips density fill, but $$fill"; exit 1 ;; esac
 	cp $< $(FLOW_RESULTS)/6_1_fill.odb

@@ -42,9 +42,9 @@ GRADE_LAYOUT = FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_NETLIST=$(CURDIR)/$(GRADE_NETLI
 	FLOW_SDC=$(CURDIR)/$(GRADE_SYNTH_DIR)/$(TOP).sdc FLOW_STAMP=grade_flow_ FUNC_SDC=$(GRADE_FUNC_SDC) \
 	FLOW_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOW_EXTRA_SCRIPTS="flow/correlated_rc.tcl flow/post_cts_grade.tcl" CHECK_DIR=$(GRADE_DIR)/checks VIEWS_DIR=$(CURDIR)/$(GRADE_DIR)/views
 
-.PHONY: grade-floorplan grade-place grade-cts grade-route grade-eco grade-final
+.PHONY: grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-views grade-layout-picture
 
-grade-floorplan grade-place grade-cts grade-route grade-eco grade-final: grade-%: grade-source
+grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-views grade-layout-picture: grade-%: grade-source
 	$(MAKE) --no-print-directory $* $(GRADE_LAYOUT)
 
 # Tie the grade's netlist to its synthesis, when a layout stage runs under the grade's settings
