@@ -263,6 +263,28 @@ written. The table gives the test or run that covers each fix.
      - Setup repair behind the tree is repeated with a margin of 25 ps on
        the estimate, and the layout settings are part of the stage stamps.
      - Runs g1000-2 and release-2.0 (+62.7 ps at sign-off)
+   * - 24
+     - Release 2.0. The flow's final report read +20.2 ps of setup at SS on
+       the final database of release 1.1, where sign-off read +60.1 ps, and
+       the ECO stage repairs on the same extraction. At 1000 ps such a timer
+       repairs paths that meet, or stops short where it reads optimistic.
+     - Minor
+     - The router's extraction reads 7.6% more capacitance than OpenRCX on
+       the same wires and rules. The grade's ECO stage and final report
+       extract with OpenRCX as sign-off does (``CORRELATED_RC=1``).
+     - Timing correlation against sign-off (40 endpoints within 0.4 ps), and
+       runs g1000-0 and g1000-2 (flow within 0.3 and 1.2 ps of sign-off)
+   * - 25
+     - Release 2.0. A layout target called with the grade's build folder but
+       without the grade's other settings saw 1.0's stamps, which were newer
+       than the grade's databases, and redid the clock tree, routing, ECO and
+       final stages there with 1.0's settings. A sign-off run that had read
+       the DEF a minute before then failed drc and lvs on the new GDS.
+     - Minor
+     - A build folder records the set of stamps that built it, and its
+       stages refuse any other set.
+     - The refusal seen on the same call (Release 2.0 runs, section g1000-2
+       recorded), and the release run release-2.0
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
@@ -270,8 +292,8 @@ Findings 15 to 17 came from the BANK_STATUS change of release 1.1.
 Findings 18 to 21 came from the review of the plan of release 2.0, the
 1.0 GHz grade, and changed its budgets, its SRAM clock offset and its
 targets for IR drop and clock insertion before synthesis (*Liger-OLM release
-2.0*). Findings 22 and 23 came from the grade's layout runs (Release 2.0
-runs).
+2.0*). Findings 22 to 25 came from the grade's correlation and layout runs
+(Timing correlation against sign-off, Release 2.0 runs).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

@@ -182,6 +182,31 @@ whose carry output has no net, and a pin without a net reads back as the net
 ``NULL``, which the load count then queried. The script now skips such a pin as
 it did an empty list.
 
+g1000-2 recorded
+----------------
+
+A second whole run on g1000-2 with ``--record`` wrote the grade's 17 figures to
+``runs/signoff.csv``, equal to those of the first run, but failed drc and lvs::
+
+   fail gds/cells: 65173 cells differ between the GDS and the database: FILLER_0_1256 (DECAPx10_ASAP7_75t_L) is not at its place in the GDS, ...
+   SIGNOFF FAIL olm_slice_1000 (not signed off): 27 passed; failed: drc, lvs
+
+A minute after the run had read the DEF, ``make layout-picture`` was called with
+the grade's build folder but without the grade's other settings. Its stages
+then saw 1.0's stamps, which were newer than the grade's clock tree database,
+and redid the clock tree, routing, ECO and final stages there with 1.0's
+settings, so the GDS that drc and lvs read later no longer matched the DEF. A
+build folder now records the stamps that built it and refuses stages with any
+other set::
+
+   flow: FAIL /work/main/build/grade/flow was built by the stages 'grade_flow_ flow/correlated_rc.tcl flow/post_cts_grade.tcl', not 'flow_ '
+
+The grade's folder was removed and rebuilt from synthesis with ``make
+grade-final``. The ECO summary (+59.66 ps setup at SS, +12.11 ps hold at FF)
+and the 114,258 components of the final DEF came out as in g1000-2. The figures
+that the run recorded come from the database that it read at its start, the
+g1000-2 layout, and the release run compares them.
+
 Not checked
 -----------
 
