@@ -439,3 +439,33 @@ redid the 1.0 ECO and final stages and the 1.1 repair and final stages. Both fin
 DEFs came out equal, line for line apart from the header, to the ones that the
 release-1.1 run built from a clean checkout, and the final reports read +49.58 ps
 (1.0) and +20.15 ps (1.1) as before.
+
+On the grade's layouts
+----------------------
+
+With ``CORRELATED_RC=1`` the grade's flow read the same slacks as sign-off within
+a few ps on both layouts that sign-off timed (Release 2.0 runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup at SS, flow
+     - Setup at SS, sign-off
+     - Hold at FF, flow
+     - Hold at FF, sign-off
+   * - g1000-0
+     - +57.68 (ECO stage)
+     - +57.97
+     - +11.81
+     - +11.78
+   * - g1000-2
+     - +59.66 (ECO stage), +61.47 (final report)
+     - +62.69
+     - +12.11
+     - +12.09
+
+The flow stays on the pessimistic side, by 0.3 to 3.0 ps on setup. Repair
+behind the clock tree still times on the placement estimate, which the setting
+does not change, and the grade covers its optimism with a setup margin there
+(Release 2.0 runs, g1000-1).
