@@ -465,7 +465,9 @@ a few ps on both layouts that sign-off timed (Release 2.0 runs):
      - +12.11
      - +12.09
 
-The flow stays on the pessimistic side, by 0.3 to 3.0 ps on setup. Repair
+The flow stays on the pessimistic side on setup, by 0.3 to 3.0 ps. On hold it
+reads within 0.03 ps of sign-off, 0.02 ps optimistic on g1000-2, which the
+flow's hold margin of 10 ps covers many times over. Repair
 behind the clock tree still times on the placement estimate, which the setting
 does not change, and the grade covers its optimism with a setup margin there
 (Release 2.0 runs, g1000-1).
