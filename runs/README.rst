@@ -183,6 +183,16 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 22 tracks, tightest 110%
      - 0
      - 5,640
+   * - release-2.0
+     - as g1000-2, clean checkout of commit 5605706
+     - ``make release``: three sign-off runs with the release bars (PASS,
+       records compared), own checks on three layouts, views read back
+     - +62.7
+     - 0
+     - +12.1
+     - 22 tracks
+     - 0
+     - 5,640
 
    * - release-1.1
      - as eco11-1 on the rebuilt release-1.0, clean checkout of commit af7ecb4

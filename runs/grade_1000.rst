@@ -207,10 +207,123 @@ and the 114,258 components of the final DEF came out as in g1000-2. The figures
 that the run recorded come from the database that it read at its start, the
 g1000-2 layout, and the release run compares them.
 
+release-2.0: the release run
+----------------------------
+
+``make release`` ran on a clean checkout of commit 5605706 with an empty
+``build/``, in 72 minutes. It built releases 1.0, 1.1 and 2.0 from synthesis,
+signed off all three with the release bars, compared each record, and ran every
+step of the project's own on the three layouts::
+
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=34460 ... cell_area_um2=5640.2 wire_length_um=4.402e+05 power_mw=83.287 period_ns=1 setup_slack_ns=0.06269 hold_slack_ns=0.01209 ...
+   SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: 2.0-views PASS
+   signoff: 2.0-compare-views PASS
+   signoff: 2.0-signoff-run PASS
+   signoff: 2.0-scan-sim PASS
+   signoff: 2.0-xcheck PASS
+   signoff: 2.0-check-clocks PASS
+   signoff: 2.0-check-m7 PASS
+   signoff: 2.0-cell-report PASS
+   signoff: 2.0-check-floorplan PASS
+   signoff: 2.0-sram-margins PASS
+   signoff: 2.0-run-figures PASS
+   signoff: PASS
+
+The grade's layout, figures and own checks came out as in g1000-2: +62.7 ps of
+setup at SS and +12.1 ps of hold at FF, 83.3 mW, IR drop 0.95%, clock means
+-0.9 ps and +2.3 ps from 1.1's, SLVT 1.74%, SRAM margins +62.7 ps and +154.8 ps,
+417 pins equal to 1.1's, 13 read-back sessions passed. Its drc check drew the same
+63 windows as in g1000-2. Sign-off's lock check was not applicable in that
+checkout, as in the release runs of 1.0 and 1.1; ``signoff lock`` passes in the
+working copy. Releases 1.0 and 1.1 gave their recorded
+figures again.
+
+DRC draws on the grade
+----------------------
+
+Sign-off's drc check ran the deck on its release draw of 63 windows in the whole
+run on g1000-2, and ``signoff run signoff/olm_slice_1000.toml --only drc --seed N``
+ran it on seeds 2 and 3, each with its own ``--out`` and 2 threads, beside the
+release run. Neither found a violation. ``scripts/drc_windows.py --names --map``
+placed the windows of the three draws; draw 1 is the release draw, 2 and 3 the
+seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows not in an earlier draw
+     - DRC violations
+     - Markers of the 13 stock rules, not judged
+     - Time (s)
+   * - g1000-2 (no seed)
+     - 63
+     - 0
+     - 46,012
+     - 993
+   * - seed 2
+     - 27
+     - 0
+     - 45,527
+     - 1,316
+   * - seed 3
+     - 22
+     - 0
+     - 46,860
+     - 1,369
+
+The three draws covered 112 of the 315 windows together. The release draw on
+this layout is not that of 1.0 and 1.1 (it holds ``c04r03``, ``c07r15``,
+``c11r07`` and ``c11r11`` in place of ``c05r11``, ``c07r04``, ``c10r03`` and
+``c14r05``), since the draw
+follows the layout. Its windows::
+
+   c00r07 c00r08 c00r17 c01r09 c01r10 c01r11 c02r09 c02r10
+   c03r02 c03r04 c03r05 c03r06 c03r07 c03r09 c03r10 c03r11
+   c03r12 c03r16 c03r17 c04r03 c04r05 c04r06 c04r07 c04r08
+   c04r13 c04r15 c04r17 c05r08 c05r09 c05r10 c06r09 c06r10
+   c07r05 c07r06 c07r07 c07r10 c07r12 c07r15 c08r10 c09r07
+   c10r04 c10r05 c10r07 c10r10 c10r11 c10r15 c11r06 c11r07
+   c11r09 c11r10 c11r11 c11r14 c12r09 c12r10 c12r11 c13r07
+   c13r09 c13r10 c13r11 c14r06 c14r07 c14r11 c14r13
+
+The windows by the first draw that checked them::
+
+   drc_windows: first run to cover each window, north up, '.' never
+          0 1 2 3 4 5 6 7 8 9 0 1 2 3 4
+      r20 . . . . . . . . . . . . . . .
+      r19 . . . . . . . . . . . . . . .
+      r18 . . . 2 . . . . . . . . . . .
+      r17 1 . . 1 1 . . . . . 2 . . . .
+      r16 . . . 1 2 . . 2 . . 2 3 . . .
+      r15 . . . . 1 . . 1 . . 1 3 . . .
+      r14 2 . . . . 2 . 3 . . 2 1 . . 3
+      r13 2 . . 2 1 . . 2 . . 3 3 . . 1
+      r12 2 . . 1 3 . . 1 . . 3 . . . 2
+      r11 . 1 3 1 3 2 . 3 . 3 1 1 1 1 1
+      r10 3 1 1 1 2 1 1 1 1 3 1 1 1 1 2
+      r09 . 1 1 1 . 1 1 3 2 . 2 1 1 1 3
+      r08 1 . . 2 1 1 . . 2 . 3 . . . 2
+      r07 1 . . 1 1 . . 1 . 1 1 1 . 1 1
+      r06 3 . . 1 1 . . 1 . . 2 1 . . 1
+      r05 . . . 1 1 . . 1 . . 1 2 . . .
+      r04 . . 2 1 . . . 3 . . 1 2 . . .
+      r03 . . . 3 1 . . . . . . . . . .
+      r02 . . . 1 2 . . . . . . . . . 3
+      r01 . . . . 2 . . . . . . . . . .
+      r00 . . . . . . 3 . . . . . . . .
+   drc_windows: 112 of the die's 315 windows covered
+
 Not checked
 -----------
 
 * g1000-1 was judged by the flow's timer and the clock check only.
+* DRC ran on 112 of the grade's 315 windows over three draws, so 203 were never
+  checked.
 * The correlation of the flow with sign-off was measured on the release 1.1
   database for 40 endpoints, and on the grade only at the worst setup and hold
   slack.
