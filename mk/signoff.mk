@@ -39,8 +39,10 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory spare-final
 	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
-	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) 2>&1 | \
+	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) \
+	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"

@@ -17,6 +17,9 @@ PHYSICAL_KINDS = (
     ("tap", re.compile(r"^TAPCELL(_WITH_FILLER)?_ASAP7_75t_")),
 )
 
+# Spare cells, by the instance names of the spare step (spare_gNN_KIND)
+SPARE_NAME = re.compile(r"^spare_(?:g\d+_)?([A-Za-z]+?)\d*$")
+
 # Buffers that the layout adds, known by the instance names that each step gives them
 ADDED_KINDS = (
     ("hold buffers", re.compile(r"^hold\d+$")),
@@ -56,6 +59,14 @@ def added_kind(instance):
         if pattern.match(leaf):
             return kind
     return None
+
+
+def spare_kind(instance):
+    name = instance.replace("\\", "")
+    if not name.startswith("spare_"):
+        return None
+    match = SPARE_NAME.match(name)
+    return match.group(1) if match else name[len("spare_"):]
 
 
 def line_finder(text):
@@ -245,12 +256,26 @@ def main():
         else:
             say("the netlist and the DEF hold the same logic cells")
 
+    # Set the spare cells apart, since they are neither logic nor physical
+    spares = {}
+    spare_counts = Counter()
+    for cell, instance in leaves:
+        kind = spare_kind(instance)
+        if kind:
+            spares.setdefault(kind, Counter())[cell] += 1
+            spare_counts[cell] += 1
+
     # Sort every instance into banned, physical, logic and other
     banned = Counter()
     logic = Counter()
     physical = {kind: Counter() for kind, _ in PHYSICAL_KINDS}
     other = Counter()
     for cell, number in counts.items():
+        if banned_reason(cell):
+            banned[cell] += number
+        number -= spare_counts[cell]
+        if number == 0:
+            continue
         kind = physical_kind(cell)
         parts = split_name(cell)
         if kind:
@@ -259,8 +284,6 @@ def main():
             other[cell] += number
         else:
             logic[parts[2]] += number
-        if banned_reason(cell):
-            banned[cell] += number
     added = {kind: Counter() for kind, _ in ADDED_KINDS}
     for cell, instance in leaves:
         kind = added_kind(instance)
@@ -275,6 +298,10 @@ def main():
 
     # Print the figures
     say(f"logic cells {logic_cells} (LVT {logic.get('L', 0)}, RVT {logic.get('R', 0)}, SLVT {logic.get('SL', 0)})")
+    say(f"spare cells {sum(spare_counts.values())}")
+    for kind, masters in sorted(spares.items()):
+        for cell, number in sorted(masters.items()):
+            say(f"  {kind} {cell}: {number}")
     say(f"fill, decap and tap cells {sum(sum(masters.values()) for masters in physical.values())}"
         + ("" if layout is not None or any(physical.values()) else " (the netlist leaves them out, give --def)"))
     for kind, masters in list(physical.items()) + list(added.items()):

@@ -206,12 +206,26 @@ proc next_stage {net visited} {
   return $found
 }
 
+# Count the scan flops, leaving out the spares by name
+# A spare flop stays out of the chains until a fix stitches it in, and each one so
+# used allows one more flop of difference between the chains' lengths.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+proc is_spare {inst} {
+  global spare_prefix
+  return [expr {$spare_prefix ne "" && [string first $spare_prefix [string map {\\ {}} [$inst getName]]] == 0}]
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[is_spare $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+set used_spares 0
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -230,6 +244,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     incr length
+    if {[is_spare $object]} {
+      incr used_spares
+    }
     set net [[$object findITerm QN] getNet]
   }
   if {$end ne "scan_out\[$chain\]"} {
@@ -240,10 +257,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-if {$longest - $shortest > 1 || $chained != $scan_flops} {
-  fail "chains of $lengths flops hold $chained of $scan_flops scan flops"
+if {$longest - $shortest > 1 + $used_spares || $chained != $scan_flops + $used_spares} {
+  fail "chains of $lengths flops hold $chained of $scan_flops scan flops and $used_spares of $spare_flops spare flops"
 } else {
-  pass "8 chains of $shortest to $longest flops hold all $scan_flops scan flops"
+  pass "8 chains of $shortest to $longest flops hold all $scan_flops scan flops and $used_spares of $spare_flops spare flops"
 }
 
 # M7 reservation: no shape of the block on M7 inside a group, and a third of the tracks kept

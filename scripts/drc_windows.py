@@ -72,6 +72,42 @@ def print_names(run, windows):
         print("   " + " ".join(names[start:start + 8]))
 
 
+# Count the signal wire pieces of a DEF in each window, by the first point of each
+# ROUTED or NEW statement of its nets section
+def wire_counts(path, width, height, columns, rows):
+    try:
+        with open(path) as file:
+            text = file.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    start = re.search(r"^NETS \d+ ;", text, re.MULTILINE)
+    end = text.find("\nEND NETS", start.end() if start else 0)
+    if not units or not start or end < 0:
+        fail(f"no units or nets section in {path}")
+    scale = float(units.group(1))
+    counts = {}
+    for x, y in re.findall(r"(?:ROUTED|NEW) \S+ (?:\S+ )*?\( (-?\d+) (-?\d+)", text[start.end():end]):
+        place = (int(int(x) / scale // (width / columns)), int(int(y) / scale // (height / rows)))
+        counts[place] = counts.get(place, 0) + 1
+    if not counts:
+        fail(f"no routed signal wire in {path}")
+    return counts
+
+
+# List the windows that no run covered, with their signal wire pieces
+def print_never(first_run, counts, columns, rows):
+    never = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in first_run]
+    print(f"drc_windows: {len(never)} windows never drawn, with their signal wire pieces")
+    for start in range(0, len(never), 6):
+        print("   " + "  ".join(f"{name_of(window)} {counts.get(window, 0):5d}" for window in never[start:start + 6]))
+    if never:
+        most = max(never, key=lambda window: counts.get(window, 0))
+        drawn = sorted(counts.get(window, 0) for window in first_run)
+        print(f"drc_windows: the most wired window never drawn is {name_of(most)} with {counts.get(most, 0)} pieces;"
+              f" drawn windows hold {drawn[0]} to {drawn[-1]}, median {statistics.median(drawn):.0f}")
+
+
 # Draw the grid north up, each window marked with the first run that covered it
 def print_map(first_run, columns, rows):
     print("drc_windows: first run to cover each window, north up, '.' never")
@@ -89,6 +125,7 @@ def main():
     parser.add_argument("--names", action="store_true", help="name each run's windows, such as c03r17")
     parser.add_argument("--map", action="store_true", help="draw the grid with the run that first covered each window")
     parser.add_argument("--markers", action="store_true", help="check each place against the markers of the window's report")
+    parser.add_argument("--def", dest="layout", help="list the windows never drawn with their signal wire pieces in this DEF")
     arguments = parser.parse_args()
     width, height = arguments.die
     columns, rows = arguments.grid
@@ -128,6 +165,8 @@ def main():
     # Sum up the draws
     if arguments.map:
         print_map(first_run, columns, rows)
+    if arguments.layout:
+        print_never(first_run, wire_counts(arguments.layout, width, height, columns, rows), columns, rows)
     print(f"drc_windows: {len(first_run)} of the die's {columns * rows} windows covered")
 
 

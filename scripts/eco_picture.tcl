@@ -1,4 +1,4 @@
-# Release 1.1 ECO cells
+# Layout picture with marked cells
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
@@ -8,11 +8,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Mark each cell of the functional patch on M2, since a cell is too small to see here
+# Mark each cell of the functional patch, or those named by MARK_PATTERN, on M2,
+# since a cell is too small to see here
+set pattern [expr {[info exists ::env(MARK_PATTERN)] ? $::env(MARK_PATTERN) : "eco_*"}]
+set image [expr {[info exists ::env(MARK_IMAGE)] ? $::env(MARK_IMAGE) : "eco_cells.png"}]
 set marked 0
 set margin [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![string match "eco_*" [$inst getName]]} {
+  if {![string match $pattern [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -21,7 +24,7 @@ foreach inst [$block getInsts] {
   incr marked
 }
 if {$marked == 0} {
-  puts "eco_picture: FAIL no cell of the patch in $::env(PICTURE_DEF)"
+  puts "eco_picture: FAIL no cell named $pattern in $::env(PICTURE_DEF)"
   exit 1
 }
 
@@ -36,5 +39,5 @@ foreach layer {M6 M7 M8 M9} {
 set out $::env(PICTURE_DIR)
 file mkdir $out
 save_image -width 700 {*}$hidden -display_option {{Instances/Physical/Fill cell} false} \
-  -display_option {{Misc/Instances/Names} false} $out/eco_cells.png
-puts "eco_picture: $marked cells of the patch marked on M2 in $out/eco_cells.png"
+  -display_option {{Misc/Instances/Names} false} $out/$image
+puts "eco_picture: $marked cells named $pattern marked on M2 in $out/$image"

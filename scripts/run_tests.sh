@@ -61,6 +61,13 @@ step grade_floorplan make grade-check-floorplan
 step grade_equivalence make grade-equivalence
 step grade_early make grade-early
 
+# Release 2.1: the spare step in the grade's placement, with the spare report and chain check
+step spare_placement make spare-place
+step spare_report make spare-place-report
+step spare_report_case make spare-place-report-case
+step spare_floorplan make spare-check-floorplan
+step spare_floorplan_case make spare-check-floorplan-case
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
