@@ -10,6 +10,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_STAMP ?= flow_
 FLOW_SETTINGS ?=
 FLOW_EXTRA_SCRIPTS ?=
+FLOW_PLACE_SCRIPTS ?=
 FLOW_SETTINGS_FILE = $(BUILD)/stamps/$(FLOW_STAMP)settings
 FLOW_STAMP_EXTRA = $(FLOW_EXTRA_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS_FILE))
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
@@ -27,7 +28,7 @@ endif
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pins.tcl \
 	flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/m7_reservation.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
+PLACE_SCRIPTS := $(strip flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl $(FLOW_PLACE_SCRIPTS))
 CTS_SCRIPTS := $(strip flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_STAMP_EXTRA))
 ECO_SCRIPTS := $(strip flow/config.mk flow/eco.tcl $(FUNC_SDC) constraints/$(TOP)_shift.sdc $(FLOW_STAMP_EXTRA))
 FINAL_SCRIPTS := $(strip flow/config.mk flow/layer_rc.tcl $(FLOW_STAMP_EXTRA))
@@ -42,8 +43,10 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	KIT_LEF="$(KIT_LEF)" KIT_LIB_SS="$(KIT_LIB_SS)" KIT_LIB_TT="$(KIT_LIB_TT)" KIT_LIB_FF="$(KIT_LIB_FF)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS)
 
-# Environment of the checks that run outside the stock flow
-CHECK_ENV = RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
+# Environment of the checks that run outside the stock flow. The chain checks leave
+# out the spare cells, whose names begin with SPARE_PREFIX.
+SPARE_PREFIX ?= spare_
+CHECK_ENV = SPARE_PREFIX="$(SPARE_PREFIX)" RESULTS_DIR=$(FLOW_RESULTS) LIB_FILES="$(KIT_LIB_SS)" FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" \
 	SDC_FILE=$(FLOW_SDC) FLOW_CONFIG=$(CURDIR)/flow/config.mk
 
 # Refuse a build folder that stages with other stamps built, since its databases

@@ -36,6 +36,7 @@ $(CELL_MODELS): $(KIT_CELL_MODELS)
 
 # Chain tracer: prints each chain's length and inversion parity as plusargs
 # It follows scan_in through SI and QN, across buffers and inverters, to scan_out.
+# Spare flops, named with SPARE_PREFIX, count only once a fix has stitched them in.
 define SCAN_TRACE_SOURCE
 BEGIN {
   RS = ";"
@@ -64,7 +65,10 @@ $1 ~ /^(SDFH|BUF|HB|INV|CKINV|CKBUF)/ {
       drives[inst] = net
     }
   }
-  if (kind[inst] == "flop") {
+  if (kind[inst] == "flop" && spare != "" && index(inst, spare) == 1) {
+    spares[inst] = 1
+    spare_flops++
+  } else if (kind[inst] == "flop") {
     flops++
   }
 }
@@ -111,6 +115,7 @@ END {
       }
       stages++
       inversions++
+      used += (found_inst in spares)
       net = drives[found_inst]
     }
     if (!complete) {
@@ -119,7 +124,8 @@ END {
     }
     printf "+length%d=%d +invert%d=%d ", chain, stages, chain, inversions % 2
   }
-  printf "+scan_flops=%d\n", flops
+  printf "+scan_flops=%d\n", flops + used
+  printf "scan: %d spare flops left out of the count, %d of them in a chain\n", spare_flops, used > "/dev/stderr"
   exit (broken > 0)
 }
 endef
@@ -129,7 +135,7 @@ endef
 define scan_shift
 mkdir -p $(3) && \
 printf '%s\n' $(SRAM_MODEL) $(1) tb/scan_shift_tb.sv > $(3)/files.f && \
-{ awk "$$SCAN_TRACE" $(2) > $(3)/chains.txt || { echo "scan: the chains of $(2) are broken"; echo FAIL; false; }; } && \
+{ awk -v spare="$(SPARE_PREFIX)" "$$SCAN_TRACE" $(2) > $(3)/chains.txt || { echo "scan: the chains of $(2) are broken"; echo FAIL; false; }; } && \
 echo "scan: $(1), chains traced in $(2): $$(cat $(3)/chains.txt)" && \
 { $(POPPY) -f $(CELL_MODELS) -f $(3)/files.f --top scan_shift_tb -nospecify --seed 1 \
     $$(cat $(3)/chains.txt) > $(3)/sim.log 2>&1; \
