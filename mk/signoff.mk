@@ -20,8 +20,8 @@ SIGNOFF_ECO_SETTINGS = FLOW_WORK=$(ECO_FLOW_WORK) CHECK_DIR=$(ECO_DIR)/checks VI
 # to 1.1's mean arrival, its views compared with 1.1's and its SRAM margins at 1000 ps.
 # Skew may take 10% of the period, and a bank's branch 5% of the 965 ps budget.
 SIGNOFF_GRADE_CONFIG := signoff/$(TOP)_1000.toml
-SIGNOFF_GRADE_STEPS := views compare-views signoff-run scan-sim xcheck check-clocks check-m7 cell-report check-floorplan \
-	sram-margins run-figures
+SIGNOFF_GRADE_STEPS := views compare-views signoff-run power-figures scan-sim xcheck check-clocks check-m7 cell-report \
+	check-floorplan sram-margins run-figures
 SIGNOFF_GRADE_SETTINGS = $(GRADE_LAYOUT) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_GRADE_CONFIG) \
 	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1000 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_1000.log \
 	COMPARE_BEFORE=$(ECO_DIR)/views COMPARE_AFTER=$(GRADE_DIR)/views CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks \
@@ -96,3 +96,9 @@ sram-margins:
 	  MARGIN_SDC=$(FUNC_SDC) sta -no_splash -exit scripts/sram_margins.tcl > $(VIEWS_DIR)/sram_margins.log 2>&1; \
 	status=$$?; grep -E '^sram_margins:|Error' $(VIEWS_DIR)/sram_margins.log; \
 	test $$status -eq 0 && grep -q '^sram_margins: capture slack' $(VIEWS_DIR)/sram_margins.log
+
+# Power figures of the last sign-off run, with the standard cells' leakage apart from the SRAMs'
+.PHONY: power-figures
+
+power-figures:
+	@python3 scripts/power_figures.py $(SIGNOFF_OUT)/report.json --def $(FINAL_DEF) --lib $(KIT_MACRO_LIB)

@@ -155,45 +155,6 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 21 and 3 tracks (ECO stages)
      - 0
      - 5,700
-   * - g1000-0
-     - release 1.1 sources at 1000 ps, effort high, 34,460 cells
-     - final, GDS; sign-off slack, electrical, clocks and constraints only (PASS)
-     - +58.0 (sign-off)
-     - 0
-     - +11.8 (sign-off)
-     - not recorded
-     - not run
-     - not recorded
-   * - g1000-1
-     - as g1000-0, one buffer below the clk port
-     - final, GDS, flow's timer only
-     - +24.9
-     - 0
-     - +12.9
-     - not recorded
-     - not run
-     - not recorded
-   * - g1000-2
-     - as g1000-1, setup repair behind the tree at a 25 ps margin
-     - final, GDS, whole sign-off run (FAIL only on the missing record, then
-       recorded) and own checks
-     - +62.7 (sign-off)
-     - 0
-     - +12.1 (sign-off)
-     - 22 tracks, tightest 110%
-     - 0
-     - 5,640
-   * - release-2.0
-     - as g1000-2, clean checkout of commit 5605706
-     - ``make release``: three sign-off runs with the release bars (PASS,
-       records compared), own checks on three layouts, views read back
-     - +62.7
-     - 0
-     - +12.1
-     - 22 tracks
-     - 0
-     - 5,640
-
    * - release-1.1
      - as eco11-1 on the rebuilt release-1.0, clean checkout of commit af7ecb4
      - ``make release``: both sign-off runs with the release bars (PASS, records
@@ -230,6 +191,16 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 0
      - +12.1 (sign-off)
      - 22 tracks, tightest 110%
+     - 0
+     - 5,640
+   * - release-2.0
+     - as g1000-2, clean checkout of commit 5605706
+     - ``make release``: three sign-off runs with the release bars (PASS,
+       records compared), own checks on three layouts, views read back
+     - +62.7
+     - 0
+     - +12.1
+     - 22 tracks
      - 0
      - 5,640
 
