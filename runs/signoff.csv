@@ -50,3 +50,20 @@ olm_slice_1_1,setup_slack_ns,0.060087
 olm_slice_1_1,synth_cells,36044
 olm_slice_1_1,timed_endpoints,31636
 olm_slice_1_1,wire_length_um,453341
+olm_slice_2_1,bench_new_flows_per_cycle,0.588
+olm_slice_2_1,bench_ops_per_cycle,3.13
+olm_slice_2_1,bench_release_grant_cycles,5
+olm_slice_2_1,bench_turnover_ops_per_cycle,3.07
+olm_slice_2_1,cell_area_um2,5707.37
+olm_slice_2_1,core_area_um2,29760.7
+olm_slice_2_1,die_area_um2,30521.2
+olm_slice_2_1,die_aspect,1.39416
+olm_slice_2_1,excepted_endpoints,0
+olm_slice_2_1,exceptions,2
+olm_slice_2_1,hold_slack_ns,0.011131
+olm_slice_2_1,period_ns,1
+olm_slice_2_1,power_mw,83.2375
+olm_slice_2_1,setup_slack_ns,0.056671
+olm_slice_2_1,synth_cells,34460
+olm_slice_2_1,timed_endpoints,31636
+olm_slice_2_1,wire_length_um,440633
