@@ -285,6 +285,68 @@ written. The table gives the test or run that covers each fix.
        stages refuse any other set.
      - The refusal seen on the same call (Release 2.0 runs, section g1000-2
        recorded), and the release run release-2.0
+   * - 26
+     - Release 2.1. The plan listed the spare outputs under ``[[allow]]`` as
+       constant or unread. The structure check looks for constant outputs and
+       unread inputs on the design's ports only, so an entry naming
+       ``spare*`` matches nothing, and an entry that matches nothing fails
+       the check.
+     - Serious
+     - The spares get no ``[[allow]]`` entry.
+     - Sign-off's structure check on the 2.1 layout (runs spare-1, spare-2
+       and release-2.1)
+   * - 27
+     - Release 2.1. Release 2.0 chains 7,283 scan flops in eight chains of
+       910 or 911. The floorplan check and the scan shift run counted every
+       flop of the scan master, so the 96 spare flops outside the chains gave
+       7,283 of 7,379 and both failed. A fix that stitches two spares into a
+       911-flop chain gives 913 against 910, beyond the one-flop tolerance.
+     - Serious
+     - Both checks leave the spares out by name (``SPARE_PREFIX``), the
+       spare report counts them, a spare flop found in a chain counts as
+       used, and the length tolerance grows by one for each used spare.
+     - Both chain checks on the 2.1 layout, and ``make
+       spare-check-floorplan-case`` and ``make spare-scan-sim-case``, which
+       fail with the spares counted (7,283 of 7,379)
+   * - 28
+     - Release 2.1. Sign-off weights its draw of 63 windows by signal wiring.
+       On the grade three draws added 63, 27 and 22 new windows, and two rows
+       of 15 windows were never drawn in 90 tries, so full coverage takes 60
+       to 150 draws of 17 to 23 minutes each.
+     - Minor
+     - At least twelve further draws on the 2.1 final layout, four at a time,
+       and the record lists each window never drawn with its signal wiring.
+     - The DRC draws of release 2.1 (``make spare-drc-draws`` and ``make
+       spare-drc-windows``, Release 2.1 runs)
+   * - 29
+     - Release 2.1. The 1.04 mW of leakage at TT is almost all SRAM leakage
+       (8 x 128.9 uW). A spare group leaks about 6.4 nW, so 48 groups add
+       about 0.3 uW to the standard cells' 10 uW or so, which the total
+       cannot show.
+     - Minor
+     - The standard cells' leakage is reported apart from the SRAMs' (``make
+       power-figures``, from the power check's figures and the SRAM's
+       Liberty).
+     - The power figures of releases 2.0 and 2.1 in the release run
+   * - 30
+     - Release 2.1. The spare step tied only pins of type SIGNAL. The kit's
+       LEF gives the flip-flop's CLK pin ``USE CLOCK``, so all 96 spare flops
+       were left unclocked, and sign-off's structure check failed on 96
+       undriven pins.
+     - Serious
+     - The step connects clock pins to ``clk`` as well.
+     - Sign-off's structure check and the spare report's clock line (``96 of
+       96 spare flops reach clk``) on runs spare-1, spare-2 and release-2.1
+   * - 31
+     - Release 2.1. The groups that cover the port and repair buffers at the
+       die's south edge put spare flops farther from the clock root than any
+       register of 2.0. The tree balanced every register to them, and the
+       mean arrival rose to 306.4 ps at SS and 180.2 ps at FF, 20.5 and
+       14.8 ps above release 1.1's.
+     - Serious
+     - Release 2.1 takes no delay buffer below the ``clk`` port, where 2.0
+       takes one of about 13 ps. The means come to +6.0 and +5.6 ps.
+     - The clock check on runs spare-2 and release-2.1
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
@@ -293,7 +355,9 @@ Findings 18 to 21 came from the review of the plan of release 2.0, the
 1.0 GHz grade, and changed its budgets, its SRAM clock offset and its
 targets for IR drop and clock insertion before synthesis (*Liger-OLM release
 2.0*). Findings 22 to 25 came from the grade's correlation and layout runs
-(Timing correlation against sign-off, Release 2.0 runs).
+(Timing correlation against sign-off, Release 2.0 runs). Findings 26 to 29
+came from the review of the spare plan of release 2.1 (*Liger-OLM release
+2.1*), and 30 and 31 from its layout runs (Release 2.1 runs).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

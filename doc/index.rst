@@ -17,3 +17,4 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    verification
    release_1_1
    release_2_0
+   release_2_1

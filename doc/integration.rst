@@ -208,7 +208,10 @@ fed at its M9 pins with ideal supplies, is 0.70% (4.9 mV, run release-1.0) at
 850 MHz and 0.95% (6.6 mV, run g1000-2) in the 1.0 GHz grade of release 2.0.
 A chip that may carry either grade must therefore keep its own grid's drop down
 to the M9 pins within 3% less the larger of the two, 2.05%. A chip that carries
-only release 1.0 or 1.1 keeps the 2.3% that those releases allowed. The block draws
+only release 1.0 or 1.1 keeps the 2.3% that those releases allowed. Release 2.1,
+the tape-out base of the grade, drops 0.69% on both rails (run spare-2), so a
+chip that carries 2.1 alone may keep 2.31%, and the 2.05% stands for a chip
+that may carry 2.0 as well. The block draws
 76.9 mW at TT with the workload run's activity. Of that, sign-off puts 58.3 mW
 in the eight SRAMs, because it adds the specification's 5 mW for each SRAM to
 the power that the SRAM's Liberty gives. The IR figure is therefore taken at
@@ -485,6 +488,114 @@ FF (``make check-clocks``):
 The grade reaches this through one LVT buffer between the ``clk`` port and the
 root of its tree. A chip balanced to release 1.1 therefore sees each port budget
 of the grade move by under 3 ps.
+
+
+Release 2.1, the tape-out base
+------------------------------
+
+Release 2.1 is release 2.0 laid out again with 48 groups of spare cells, so
+that a later fix of a few dozen gates can be made in the metal layers alone
+(*Liger-OLM release 2.1*). It has 2.0's function, netlist, abstract, pins and
+their order, outline, M7 groups and supply pins, and its mean register clock
+arrival lies within 10 ps of release 1.1's, so you can put it in the place of
+either grade. Its views are written to ``build/spare/views`` and read back as
+2.0's are. Figures below are from run spare-2 (Release 2.1 runs).
+
+.. image:: ../runs/olm_slice_2_1_spare_map.png
+   :width: 400
+
+The spare map marks each of the 768 spare cells in red on the 2.1 layout,
+without wiring, fill or the layers above M5. Each group is one row of 16
+cells, about 7.5 um long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View or figure
+     - Change from release 2.0
+   * - Pins and LEF
+     - None. ``make compare-views`` with 2.0's views before 2.1's finds all
+       417 pin shapes equal, and sign-off's frozen check keeps the ports,
+       pins, their order and the outline of the 2.0 layout.
+   * - Netlist
+     - The grade's netlist with 48 spare groups. 40,849 logic cells and 768
+       spare cells, which drive nothing. The cell report lists the spares by
+       kind apart from the logic cells.
+   * - Scan chains
+     - The same eight chains as 2.0's, stitched before the spares are placed.
+       The 96 spare flip-flops are in no chain.
+   * - Liberty
+     - Every arc stays, with new values. At SS the largest moves are on the
+       scan inputs' setup and hold (up to 75.1 ps, ``scan_in[4]``) and the
+       grant outputs' transition (up to 58.6 ps, ``gnt1_data[23]``).
+   * - Mean register clock arrival
+     - 291.9 ps at SS and 171.0 ps at FF, +6.0 and +5.6 ps from release
+       1.1's (2.0: -0.9 and +2.3 ps). The 2.1 tree has no delay buffer below
+       the ``clk`` port, because its spare flip-flops at the die's south edge
+       make it longer.
+   * - Power at TT, workload activity
+     - 83.2 mW against 83.3 mW: 61.4 mW in the SRAMs, 4.03 mW in the clock
+       tree (4.20 mW), and 1.042 mW of leakage, of which the standard cells
+       take 10.4 uW (11.5 uW) and the SRAMs 1,031.2 uW.
+   * - Static IR drop
+     - VDD 0.69% and VSS 0.69%, against 0.95% and 0.93% in 2.0. The chip's
+       share stays 3% less the larger drop of the grades it may carry
+       (Supplies and IR drop), 2.05% with 2.0.
+   * - SRAM margins at SS
+     - Launched at an SRAM +56.7 ps (``g_bank[3]`` read data bit 76),
+       captured +190.0 ps (``g_bank[2]`` address bit 2). The SRAM clock pins
+       lie within -11.1 and +7.7 ps of the registers' mean arrival.
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - A group
+     - Block
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 96
+   * - inverter, buffer
+     - ``INVx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 2, 1
+     - 96, 48
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 96 each
+   * - AND2, OR2, XOR2
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 48 each
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 48 each
+   * - tie-low, tie-high
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - 48 each
+
+Every logic cell has a complete group within 22.1 um (Manhattan, to the
+group's centre), and 99% have one within 18.8 um (``make spare-report``).
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix after tape-out changes only the routing layers and vias. It must keep
+every cell and its place, fill, decap and tap cells included, and the supply
+grid. To use a spare, you cut its input from the tie net, wire it into the
+logic and wire its output to the load, and you leave the unused spares of the
+group on their ties. A fix that uses a spare flip-flop also stitches it into
+the nearest scan chain. The chain checks then count it as used and allow one
+more flop of difference between the chains' lengths for each one. The spare
+flip-flops are already on the clock tree, so a fix changes no clock wiring.
 
 
 Hand-off views

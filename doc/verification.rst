@@ -365,6 +365,26 @@ it for real at -14.6 ps (run g1000-0). ``make compare-views`` compares the
 grade's views with 1.1's, and ``make sram-margins`` runs on the grade's views
 at 1000 ps.
 
+Release 2.1
+-----------
+
+The tape-out base runs the grade's netlist with 48 groups of spare cells added
+in layout (Liger-OLM release 2.1). The spares drive nothing, so sign-off's
+bench, coverage, mutant, equivalence and gate-level checks see the grade's
+logic. In the run spare-2 (Release 2.1 runs) sign-off passed every check,
+with the structure check finding no undriven pin, which it had found on all 96
+spare flip-flops of the first 2.1 layout (run spare-0).
+
+The project's own checks run on the 2.1 layout as on the grade's. The scan
+shift run and the floorplan check count only the flops whose names do not
+begin with ``spare_``, and a spare flop met in a chain counts as used.
+``make spare-scan-sim-case`` and ``make spare-check-floorplan-case`` show both
+failing on the 2.1 layout with the spares counted (7,283 chained flops against
+7,379). ``make spare-report`` checks the groups, their ties, open outputs,
+clocks, chains and reach, and ``make spare-report-case`` shows it failing on a
+group without its XOR2, on a spare input on the VSS rail and on a spare input
+left open. ``make compare-views`` compares the 2.1 views with the grade's.
+
 Project checks
 --------------
 
@@ -414,6 +434,11 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
    * - ``make equivalence``
      - the placed netlist is equal to the RTL with ``scan_en`` held at 0 (an AND
        gate changed to OR)
+   * - ``make spare-report``
+     - release 2.1: every spare group complete, every spare input on its group's
+       tie net, no spare output connected, every spare flop clocked from ``clk``
+       and in no chain, and every logic cell within 25 um of a complete group (a
+       group without its XOR2, a spare input on VSS, a spare input open)
 
 Known weaknesses
 ----------------

@@ -203,6 +203,36 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 22 tracks
      - 0
      - 5,640
+   * - spare-0
+     - the grade's netlist, 48 spare groups spread evenly over each column's logic
+     - final, GDS; sign-off stopped at the structure check (96 spare clock pins
+       undriven)
+     - +50.7
+     - 0
+     - +9.8
+     - 9 tracks
+     - not run
+     - not recorded
+   * - spare-1
+     - as spare-0, spare clock pins on ``clk``, groups spread by reach
+     - final, GDS, whole sign-off run (FAIL only on the missing record) and own
+       checks (clock check FAIL, mean +20.5 ps at SS)
+     - +48.5 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 13 tracks, tightest 108%
+     - 0
+     - 5,710
+   * - spare-2
+     - as spare-1, no delay buffer below the clk port
+     - final, GDS, whole sign-off run with ``--record`` (PASS) and own checks
+       (PASS)
+     - +56.7 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 11 tracks, tightest 107%
+     - 0
+     - 5,707
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -227,6 +257,10 @@ where the request crossbar meets the port registers.
 ``olm_slice_1000_final.png`` is the routed layout of run g1000-2, from ``make
 layout-picture`` on the grade's final DEF.
 
+``olm_slice_2_1_spare_map.png`` is made by ``make spare-picture`` from the final
+DEF of run spare-2, with the 768 spare cells marked in red in the same way as the
+patch cells below.
+
 ``olm_slice_1_1_eco_cells.png`` is made by ``make eco-picture``
 (``scripts/eco_picture.tcl``) from the final DEF of release 1.1 (run eco11-1),
 with the 184 cells of the functional patch marked in red, without wiring, fill
@@ -244,3 +278,4 @@ Records
 * Release 1.1, the functional ECO (eco11-0, eco11-1) and its release run release-1.1: `Release 1.1 ECO runs <eco_1_1.rst>`_.
 * The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
+* Release 2.1, the tape-out base with spare cells (spare-0 to spare-2): `Release 2.1 runs <spare_2_1.rst>`_.
