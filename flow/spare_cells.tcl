@@ -184,7 +184,7 @@ proc covered {index x0 x1} {
   return $width
 }
 
-# Find the least covered span of a group near a spot, within two rows and 4 um
+# Find the least covered span of a group near a spot, within two rows and about 8 um
 proc free_span {x y} {
   set best {}
   set target_x [expr {round(($x * $::dbu) - $::group_width / 2.0)}]

@@ -63,7 +63,8 @@ SIGNOFF_SPARE_STEPS := views compare-views signoff-run power-figures scan-sim xc
 SIGNOFF_SPARE_SETTINGS = $(SPARE_LAYOUT) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_SPARE_CONFIG) \
 	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_2_1 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_2_1.log \
 	COMPARE_BEFORE=$(GRADE_DIR)/views COMPARE_AFTER=$(SPARE_DIR)/views CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks \
-	CLOCK_LIMITS="skew=100 branch_offset=48" -o $(SPARE_RESULTS)/6_final.odb
+	CLOCK_LIMITS="skew=100 branch_offset=48" SPARE_VIEW=$(CURDIR)/$(SPARE_DIR)/views/$(TOP)_spares.txt \
+	-o $(SPARE_RESULTS)/6_final.odb
 
 # One step of release 2.1 on its final netlist and DEF
 signoff-spare-step-%:

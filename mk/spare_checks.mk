@@ -12,13 +12,22 @@ spare_report = python3 scripts/spare_report.py $(1) --groups $(SPARE_GROUPS) --m
 .PHONY: spare-report spare-report-case
 
 # Groups, ties, open outputs, clocks, scan chains and reach of the spares in a DEF, by
-# default the final one (SPARE_DEF=$(PLACED_DEF) for the placed design)
+# default the final one (SPARE_DEF=$(PLACED_DEF) for the placed design). With
+# SPARE_VIEW set, the report joins the hand-off views there and is read back.
+SPARE_VIEW ?=
+
 spare-report:
 	@mkdir -p $(SPARE_REPORT_DIR)
 	@echo "spare-report: $(SPARE_DEF), report in $(SPARE_REPORT_DIR)/report.txt"
 	@$(call spare_report,$(SPARE_DEF)) --output $(SPARE_REPORT_DIR)/report.txt > $(SPARE_REPORT_DIR)/report.log 2>&1; status=$$?; \
 	grep -E "^(design|groups|spare cells|ties:|outputs:|clocks:|scan chains:|reach:|FAIL|PASS)" $(SPARE_REPORT_DIR)/report.log; \
 	test $$status -eq 0
+	@if [ -n "$(SPARE_VIEW)" ]; then \
+	  cp $(SPARE_REPORT_DIR)/report.txt $(SPARE_VIEW) && test -s $(SPARE_VIEW) && tail -1 $(SPARE_VIEW) | grep -qx PASS && \
+	  grep -q "^groups complete $(SPARE_GROUPS) of $(SPARE_GROUPS)$$" $(SPARE_VIEW) || \
+	    { echo "spare-report: FAIL $(SPARE_VIEW) was not written or does not read back complete"; exit 1; }; \
+	  echo "spare-report: $(SPARE_VIEW) written and read back"; \
+	fi
 
 # Show the report failing on a copy of the DEF: $(call spare_case,FAULT,REASON,WHAT)
 SPARE_CASE_DIR = $(CHECK_DIR)/spares_case
