@@ -241,6 +241,9 @@ Results
    * - Global route overflow
      - 22 tracks
      - 11 tracks
+   * - DRC windows checked on the final layout, violations
+     - 112 of 315 over three draws, 0
+     - 172 of 315 over 13 draws, 0
 
 The release 2.0 figures are from run release-2.0 and those of release 2.1 from
 run spare-2 (Release 2.1 runs). The spares themselves leak about 0.3 uW, but

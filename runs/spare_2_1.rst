@@ -131,3 +131,94 @@ margins (+56.7 and +190.0 ps) and the spare report::
 ``make power-figures`` on the run gives 83.24 mW at TT, 4.027 mW in the clock
 tree and 1,041.6 uW of leakage, of which 10.35 uW in the standard cells
 (11.49 uW on release-2.0's report). The IR drop is 0.69% on both rails.
+
+DRC draws on the 2.1 layout
+---------------------------
+
+Sign-off's drc check runs the deck on a draw of 63 of the die's 315 windows
+(a grid of 15 by 21), weighted by signal wiring. Besides the draw of spare-2's
+whole run, ``make spare-drc-draws`` ran ``signoff run signoff/olm_slice_2_1.toml
+--only drc --seed N`` for seeds 2 to 13 on the same final layout, each with its
+own output folder and 2 threads, four at a time (three rounds of 20 to 25
+minutes, beside other runs). Every draw passed: no judged violation, and 43,550
+to 47,731 markers in the 14 rules that stock blocks break too, which sign-off
+does not judge. ``make spare-drc-windows`` placed the windows of the 13 draws
+(``scripts/drc_windows.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows not in an earlier draw
+     - Covered so far
+   * - spare-2 (no seed)
+     - 63
+     - 63
+   * - seeds 2, 3, 4, 5
+     - 27, 22, 12, 5
+     - 129
+   * - seeds 6, 7, 8, 9
+     - 4, 10, 9, 3
+     - 155
+   * - seeds 10, 11, 12, 13
+     - 4, 4, 3, 6
+     - 172
+
+The 13 draws covered 172 of the 315 windows. Each new draw added fewer, as the
+grade's three draws had shown. The 143 windows never drawn hold few signal
+wires: the most wired of them, ``c06r11`` at the spine's mouth in the middle
+band, holds 3,224 wire pieces, where the drawn windows hold up to 15,994 with a
+median of 7,270. Most lie over the SRAMs and along the die's edges. The windows
+by the first draw that covered them (1 is spare-2's, 2 to 13 the seeds) and
+every window never drawn with its signal wire pieces, counted from the first
+point of each routed statement of the final DEF::
+
+   drc_windows: first run to cover each window, north up, '.' never
+          0 1 2 3 4 5 6 7 8 9 0 1 2 3 4
+      r20 . . . . . . . 7 . . . . . . 4
+      r19 . . . . . . . 6 . . . . . . .
+      r18 . . . . 11 . . . . . . . . 5 .
+      r17 1 . . 1 1 . . . . . 2 . . . 8
+      r16 13 11 4 1 2 . . 2 . . 2 3 . 9 .
+      r15 . . . 5 1 . . 1 . . 1 3 . 7 .
+      r14 2 . . 4 4 2 . 3 . . 2 1 . 5 3
+      r13 2 . 5 2 1 . 8 2 11 9 3 3 . 10 1
+      r12 2 4 . 1 3 . . 1 4 . 3 11 . 9 2
+      r11 4 1 3 1 3 2 . 3 4 3 1 1 1 1 1
+      r10 3 1 1 1 2 1 1 1 1 3 1 1 1 1 2
+      r09 4 1 1 1 4 1 1 3 2 4 2 1 1 1 3
+      r08 1 8 8 2 1 1 6 7 2 10 3 8 . 6 2
+      r07 1 7 . 1 1 . 8 1 . 1 1 1 . 1 1
+      r06 3 5 . 1 1 . . 1 13 . 2 1 . . 1
+      r05 6 . . 1 1 . . 1 . 10 1 2 . . 8
+      r04 2 . 2 1 4 12 7 3 . 12 1 2 . 7 .
+      r03 . 8 . 3 1 . . . . 7 8 . . . 12
+      r02 . . . 1 2 . 7 . . . . . 13 . 3
+      r01 . . . . 2 . . . . 13 13 . 7 . 7
+      r00 . 13 . . . . 3 . . 10 . . . . .
+   drc_windows: 143 windows never drawn, with their signal wire pieces
+      c00r00    92  c02r00     0  c03r00   162  c04r00   105  c05r00     4  c07r00    85
+      c08r00    25  c10r00    72  c11r00   136  c12r00     2  c13r00     0  c14r00     0
+      c00r01     3  c01r01     0  c02r01     0  c03r01   242  c05r01     3  c06r01     0
+      c07r01   113  c08r01     0  c11r01   215  c13r01     0  c00r02     0  c01r02     0
+      c02r02     0  c05r02    14  c07r02    24  c08r02     0  c09r02    34  c10r02   187
+      c11r02   294  c13r02     0  c00r03     0  c02r03     0  c05r03    21  c06r03    28
+      c07r03     4  c08r03     3  c11r03   791  c12r03     0  c13r03     0  c01r04     4
+      c08r04   258  c12r04     0  c14r04     0  c01r05    90  c02r05    11  c05r05   196
+      c06r05    39  c08r05   813  c12r05     9  c13r05    93  c02r06    24  c05r06   242
+      c06r06   346  c09r06   211  c12r06    55  c13r06   491  c02r07    45  c05r07   145
+      c08r07   478  c12r07   116  c12r08   747  c06r11  3224  c02r12   361  c05r12   447
+      c06r12   477  c09r12   405  c12r12   961  c01r13   413  c05r13   195  c12r13   112
+      c01r14   213  c02r14     9  c06r14   434  c08r14    50  c09r14   138  c12r14    55
+      c00r15     0  c01r15     0  c02r15     0  c05r15   363  c06r15  1346  c08r15    72
+      c09r15   174  c12r15    21  c14r15    44  c05r16   114  c06r16   189  c08r16    37
+      c09r16   127  c12r16     9  c14r16     0  c01r17     0  c02r17     0  c05r17    29
+      c06r17    12  c07r17     0  c08r17     7  c09r17    30  c11r17  2815  c12r17     0
+      c13r17     0  c00r18     0  c01r18     0  c02r18     0  c03r18   618  c05r18     4
+      c06r18     0  c07r18     0  c08r18     0  c09r18    34  c10r18   162  c11r18   249
+      c12r18     0  c14r18     0  c00r19     0  c01r19     0  c02r19     0  c03r19   151
+      c04r19   134  c05r19    69  c06r19    11  c08r19     0  c09r19    35  c10r19   124
+      c11r19   214  c12r19     3  c13r19     2  c14r19     0  c00r20     0  c01r20     0
+      c02r20     0  c03r20   103  c04r20    85  c05r20     2  c06r20     5  c08r20     0
+      c09r20    33  c10r20    49  c11r20   124  c12r20     1  c13r20    22
+   drc_windows: the most wired window never drawn is c06r11 with 3224 pieces; drawn windows hold 0 to 15994, median 7270
