@@ -499,7 +499,9 @@ that a later fix of a few dozen gates can be made in the metal layers alone
 their order, outline, M7 groups and supply pins, and its mean register clock
 arrival lies within 10 ps of release 1.1's, so you can put it in the place of
 either grade. Its views are written to ``build/spare/views`` and read back as
-2.0's are, and the spare report (``olm_slice_spares.txt``) joins them there. Figures below are from run spare-2 (Release 2.1 runs).
+2.0's are, and the spare report (``olm_slice_spares.txt``) joins them there.
+Figures below are from run spare-2, and the release run release-2.1 gave the
+same (Release 2.1 runs).
 
 .. image:: ../runs/olm_slice_2_1_spare_map.png
    :width: 400

@@ -246,7 +246,8 @@ Results
      - 172 of 315 over 13 draws, 0
 
 The release 2.0 figures are from run release-2.0 and those of release 2.1 from
-run spare-2 (Release 2.1 runs). The spares themselves leak about 0.3 uW, but
+run spare-2, which the release run release-2.1 repeated exactly (Release 2.1
+runs). The spares themselves leak about 0.3 uW, but
 the standard cells' leakage fell by 1.1 uW, since the new layout's repair left
 fewer SLVT and LVT cells (527 and 3,026 against 721 and 4,091). The worst
 point of the IR drop moved from a clock buffer in the east column in 2.0 to a

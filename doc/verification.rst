@@ -373,7 +373,8 @@ in layout (Liger-OLM release 2.1). The spares drive nothing, so sign-off's
 bench, coverage, mutant, equivalence and gate-level checks see the grade's
 logic. In the run spare-2 (Release 2.1 runs) sign-off passed every check,
 with the structure check finding no undriven pin, which it had found on all 96
-spare flip-flops of the first 2.1 layout (run spare-0).
+spare flip-flops of the first 2.1 layout (run spare-0). The run release-2.1
+repeated every check with the release bars on a clean checkout.
 
 The project's own checks run on the 2.1 layout as on the grade's. The scan
 shift run and the floorplan check count only the flops whose names do not

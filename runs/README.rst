@@ -233,6 +233,16 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 11 tracks, tightest 107%
      - 0
      - 5,707
+   * - release-2.1
+     - as spare-2, clean checkout of commit 61ab22e
+     - ``make release``: four sign-off runs with the release bars (PASS, records
+       compared), own checks on four layouts, views and spare report read back
+     - +56.7
+     - 0
+     - +11.1
+     - 11 tracks
+     - 0
+     - 5,707
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -278,4 +288,4 @@ Records
 * Release 1.1, the functional ECO (eco11-0, eco11-1) and its release run release-1.1: `Release 1.1 ECO runs <eco_1_1.rst>`_.
 * The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
-* Release 2.1, the tape-out base with spare cells (spare-0 to spare-2): `Release 2.1 runs <spare_2_1.rst>`_.
+* Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.

@@ -222,3 +222,38 @@ point of each routed statement of the final DEF::
       c02r20     0  c03r20   103  c04r20    85  c05r20     2  c06r20     5  c08r20     0
       c09r20    33  c10r20    49  c11r20   124  c12r20     1  c13r20    22
    drc_windows: the most wired window never drawn is c06r11 with 3224 pieces; drawn windows hold 0 to 15994, median 7270
+
+release-2.1
+-----------
+
+``make release`` on a clean clone of commit 61ab22e with an empty ``build/``
+(95 minutes) rebuilt every release from the sources
+and signed off all four with the release bars, each sign-off record compared
+(19 of 19 figures each)::
+
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_2_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: PASS
+   release exit 0 after 5719 s
+
+The lock check has nothing to compare in a clone outside the project's folder.
+``signoff lock`` in the working copy passes (23 locked files unchanged, no
+pending row).
+
+All 44 steps of the four releases passed, the own checks included. The 2.1
+final DEF equals spare-2's byte for byte, and its GDS differs from spare-2's
+only in the dates of its library and structure records, so the twelve DRC
+draws above were made on the released layout, and the release run's own draw
+covered the same 63 windows as spare-2's. The 2.0 final DEF equals that of run
+release-2.0, so the spare step leaves 2.0 as it was. Every 2.1 figure equals
+spare-2's: +56.7 ps setup, +11.1 ps hold, 83.24 mW with 10.35 uW of
+standard-cell leakage, IR 0.69% on both rails, clock means +6.0 and +5.6 ps
+from 1.1's, SRAM margins +56.7 and +190.0 ps, 417 pins equal to 2.0's, 48 of
+48 groups complete and a worst reach of 22.1 um. The spare report was written
+to the views and read back.
+
+The mutant check proved the request crossbar's round-robin survivor (108)
+equivalent in the runs of 1.0, 1.1 and 2.1 and left it surviving in the run of
+2.0 (19 of 20 control mutants caught), so it stays listed.
