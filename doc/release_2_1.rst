@@ -111,8 +111,8 @@ longer than the nets that the router already closes at 1.0 GHz.
 In the flow
 -----------
 
-The spare step, ``flow/spare_cells.tcl``, runs after global placement and
-timing-driven buffering and before detailed placement. It reads the rows and
+The spare step, ``flow/spare_cells.tcl``, runs after global placement and the
+repair that follows it, and before detailed placement. It reads the rows and
 the cells that global placement left in them, finds for each group the least
 occupied span of a row within two rows and about 8 um of its spot, creates
 and ties the group there, joins the supply pins, legalizes the design with
