@@ -267,6 +267,9 @@ where the request crossbar meets the port registers.
 ``olm_slice_1000_final.png`` is the routed layout of run g1000-2, from ``make
 layout-picture`` on the grade's final DEF.
 
+``olm_slice_2_1_final.png`` is the routed layout of run release-2.1 (equal to
+spare-2's), from ``make spare-layout-picture`` on the 2.1 final DEF.
+
 ``olm_slice_2_1_spare_map.png`` is made by ``make spare-picture`` from the final
 DEF of run spare-2, with the 768 spare cells marked in red in the same way as the
 patch cells below.
