@@ -497,12 +497,18 @@ register is ``address[23:16]`` and its write data ``address[15:0]``.
      - 0x0000
      - Sets the count, CONFIG at once
      - Count
+   * - 0x08
+     - REVISION (from release 2.2)
+     - 0x0202
+     - Read-only, so a write is taken as one to an unknown register
+     - {major, minor} = 0x0202
 
 A read replies CONFIG with the register's value. An accepted write replies
 CONFIG with the request's data field [15:0] echoed. A read or write of any
-other register, and a write to BANK_STATUS, replies ERROR with the request's
+other register, and a write to BANK_STATUS or REVISION, replies ERROR with the request's
 thread and sequence and adds one to the protocol counter. Release 1.0 has no
-BANK_STATUS, so a read of 0x03 gives ERROR there. A staged low seed half is not visible, and it
+BANK_STATUS, so a read of 0x03 gives ERROR there, and releases up to 2.1 have no
+REVISION, so a read of 0x08 gives ERROR there. A staged low seed half is not visible, and it
 stays staged until a SEED_HI write is accepted.
 
 A SEED_HI or BANK_ENABLE write moves every lock to another entry, so it runs
@@ -601,6 +607,33 @@ Read the register before a seed or enable write. A bank whose poisoned bit is
 set is left out of the write's live check. Its live bit is then set if it has
 a live entry or if the poisoned entry was live when the parity error was
 found, and the register cannot tell the two apart.
+
+
+Revision
+--------
+
+REVISION tells the metal revisions of the slice apart. It exists from release
+2.2, whose value is 0x0202: data[15:8] is the major number 2 and data[7:0] the
+minor number 2.
+
+Read
+   A read replies CONFIG with exactly 0x0202 in data[15:0], whatever the
+   seed, the staged seed half, the bank mask and the counters hold. The
+   value is a constant, so reset, a seed or enable write with its clear, and
+   traffic never change it, and a read sent in the first cycle after reset
+   ends waits until ready rises and then replies CONFIG with 0x0202. A read
+   behind a SEED_HI or BANK_ENABLE write on port 0 waits until the write has
+   replied, as every configuration request does.
+
+Write
+   A write to REVISION is taken as one to an unknown register: it replies
+   ERROR with the request's thread and sequence, adds one to the protocol
+   counter, and changes no register and no staged seed half.
+
+Earlier releases
+   Releases up to 2.1 reply ERROR to a read of 0x08 and add one to the
+   protocol counter, so software that reads ERROR there knows that it runs
+   on release 2.1 or earlier.
 
 
 Counters

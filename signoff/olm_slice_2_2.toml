@@ -1,0 +1,35 @@
+# Liger-OLM release 2.2, the REVISION register as a metal-only fix on the tape-out base
+
+include = "signoff/olm_slice_1000.limits.toml"
+design = "build/metal/design.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/metal/src/tb/fakeram_256x128.sv"]
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement; scan_en holds them in functional mode"
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req*_data[51]", "req*_data[52]", "req*_data[53]", "req*_data[54]", "req*_data[55]", "req*_data[56]", "req*_data[57]", "req*_data[58]"]
+reason = "request word bits 58 to 51 are reserved and ignored by the slice, as the interface specification states"
+
+[[mode]]
+name = "func"
+sdc = ["build/grade/constraints/olm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/olm_slice_shift.sdc"]
+
+# The 2.2 sources synthesized at 1000 ps are the reference of the fixed layout
+[files]
+synth = "build/metal/synth/olm_slice.v"
+def = "build/metal/flow/results/final.def"
+gds = "build/metal/flow/results/final.gds"
