@@ -33,3 +33,26 @@ $(METAL_SRC_DESIGN): $(ECO_DESIGN) $(call stamp,metal_source,$(ECO_DESIGN) $(ECO
 $(METAL_DESIGN): $(METAL_SRC_DESIGN) mk/metal.mk
 	@mkdir -p $(@D)
 	python3 scripts/set_period.py --kind design --period $(GRADE_PERIOD_NS) $< $@
+
+# Gate list of the fix on the 2.1 final netlist: the endpoints that the 2.2
+# synthesis changes, the layers of every tapped net in the 2.1 DEF, and the
+# edited netlist against the reference by simulation and by the solver
+METAL_GATES := eco/release_2_2/gates.txt
+METAL_GATES_DIR := $(METAL_DIR)/gates
+METAL_EDITED := $(METAL_GATES_DIR)/$(TOP)_edited.v
+METAL_GATES_TCL := $(METAL_GATES_DIR)/gates.tcl
+METAL_GATES_REPORT := $(METAL_GATES_DIR)/gates.txt
+METAL_BASE_NETLIST := $(BUILD)/spare/flow/results/asap7/$(TOP)/base/6_final.v
+METAL_BASE_DEF := $(BUILD)/spare/flow/results/final.def
+
+.PHONY: metal-gates
+
+# The tape-out base is brought up to date first
+metal-gates: spare-final metal-source
+	$(MAKE) --no-print-directory $(METAL_GATES_TCL)
+
+$(METAL_GATES_TCL): $(METAL_NETLIST) $(call stamp,metal_gates,$(METAL_GATES) scripts/metal_gates.py scripts/eco_cones.py $(METAL_BASE_NETLIST) $(METAL_BASE_DEF))
+	@mkdir -p $(@D)
+	set -o pipefail; python3 scripts/metal_gates.py --liberty $(KIT_LIB_SS) --before $(METAL_BASE_NETLIST) \
+		--after $(METAL_NETLIST) --def $(METAL_BASE_DEF) --gates $(METAL_GATES) \
+		--netlist $(METAL_EDITED) --tcl $@ --report $(METAL_GATES_REPORT) 2>&1 | tee $(METAL_GATES_DIR)/gates.log

@@ -33,3 +33,32 @@ sdc = ["constraints/olm_slice_shift.sdc"]
 synth = "build/metal/synth/olm_slice.v"
 def = "build/metal/flow/results/final.def"
 gds = "build/metal/flow/results/final.gds"
+
+# Release 2.1's final layout: a fix in M1 to M5 and V1 to V4 alone, from its spare cells
+[frozen]
+start = "build/spare/flow/results/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 2.2 rewires spare cells of the tape-out base in the lower metal layers, and every mask from V5 and M6 up is kept"
+
+# ECO size: no cell added, removed, resized or moved, and at most twice the 21 nets
+# whose pins the proved gate list changes (Liger-OLM release 2.2, section Gate list)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 42

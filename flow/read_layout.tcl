@@ -1,0 +1,7 @@
+# Database from a DEF
+
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+write_db $::env(LAYOUT_ODB)
