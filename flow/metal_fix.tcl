@@ -49,12 +49,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Driver cell of a net, or the spare already chosen for a gate's output
+# Driver cell of a net of the base layout
 proc driver_of {block net_name} {
-  global chosen_by_net
-  if {[info exists chosen_by_net($net_name)]} {
-    return $chosen_by_net($net_name)
-  }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "metal_fix: no net $net_name in the layout"
@@ -67,13 +63,20 @@ proc driver_of {block net_name} {
   error "metal_fix: net $net_name has no driving cell"
 }
 
-# Choose each gate's spare: the nearest unused one of its kind to the cells it joins
+# Choose each gate's spare: the nearest unused one of its kind to the cells of the
+# base layout that it joins, or to the spares of its input gates where it joins none
 set used {}
 foreach gate $metal_gates {
   lassign $gate name kind master_name output inputs
   set points {}
+  set gate_points {}
   foreach input $inputs {
-    lappend points [centre [driver_of $block [lindex $input 1]]]
+    set net_name [lindex $input 1]
+    if {[info exists chosen_by_net($net_name)]} {
+      lappend gate_points [centre $chosen_by_net($net_name)]
+    } else {
+      lappend points [centre [driver_of $block $net_name]]
+    }
   }
   foreach move $metal_moves {
     lassign $move instance pin net_name
@@ -84,6 +87,9 @@ foreach gate $metal_gates {
       }
       lappend points [centre $inst]
     }
+  }
+  if {[llength $points] == 0} {
+    set points $gate_points
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]

@@ -56,3 +56,106 @@ $(METAL_GATES_TCL): $(METAL_NETLIST) $(call stamp,metal_gates,$(METAL_GATES) scr
 	set -o pipefail; python3 scripts/metal_gates.py --liberty $(KIT_LIB_SS) --before $(METAL_BASE_NETLIST) \
 		--after $(METAL_NETLIST) --def $(METAL_BASE_DEF) --gates $(METAL_GATES) \
 		--netlist $(METAL_EDITED) --tcl $@ --report $(METAL_GATES_REPORT) 2>&1 | tee $(METAL_GATES_DIR)/gates.log
+
+# Prove the edited netlist equal to the 2.2 synthesis, scan held off
+.PHONY: metal-equivalence metal-gates-case
+
+metal-equivalence: metal-gates
+	$(MAKE) --no-print-directory equivalence NETLIST=$(METAL_EDITED) RTL_FILES=$(METAL_NETLIST) \
+		EQ_HINTS=$(METAL_SYNTH_DIR)/stages
+
+# Show the gate list refused without the gate that sets reply bit 1, and with a
+# tap on net2714, whose wiring reaches M6
+METAL_GATES_CASE_DIR = $(METAL_GATES_DIR)/case
+
+define metal_gates_case
+	@mkdir -p $(METAL_GATES_CASE_DIR)
+	@$(2) $(METAL_GATES) > $(METAL_GATES_CASE_DIR)/$(1).txt
+	@if python3 scripts/metal_gates.py --liberty $(KIT_LIB_SS) --before $(METAL_BASE_NETLIST) --after $(METAL_NETLIST) \
+	    --def $(METAL_BASE_DEF) --gates $(METAL_GATES_CASE_DIR)/$(1).txt --netlist $(METAL_GATES_CASE_DIR)/$(1).v \
+	    --tcl $(METAL_GATES_CASE_DIR)/$(1).tcl --report $(METAL_GATES_CASE_DIR)/$(1).report > $(METAL_GATES_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "metal-gates-case: FAIL, $(3) was not refused"; exit 1; \
+	elif grep -E "$(4)" $(METAL_GATES_CASE_DIR)/$(1).log; then \
+	  echo "metal-gates-case: PASS, the list was refused $(3)"; \
+	else \
+	  tail -5 $(METAL_GATES_CASE_DIR)/$(1).log; echo "metal-gates-case: FAIL, the list stopped for another reason"; exit 1; \
+	fi
+endef
+
+metal-gates-case: metal-gates
+	$(call metal_gates_case,no_bit1,grep -v 'rev_data1\|reply_data1',without the gate of bit 1,FAIL 1 endpoints .*differ|differs .*reply_word_q\\\[1\\\])
+	$(call metal_gates_case,m6_tap,sed 's/A=_34345_ B=rev_read_low/A=net2714 B=rev_read_low/',with a tap on net2714,FAIL 1 tapped nets reach M6.*net2714)
+
+# Slack of the changed endpoints and of the paths through each wired spare,
+# release 2.1 against 2.2, setup at SS and hold at FF, from each layout's views
+METAL_TIMING_DIR = $(METAL_DIR)/checks/timing
+METAL_TIMING_BEFORE ?= $(BUILD)/spare/views
+METAL_TIMING_AFTER ?= $(METAL_DIR)/views
+metal_timing = TIMING_LIBS="$(4)" TIMING_NETLIST=$(1)/$(TOP)_timing.v TIMING_SPEF=$(1)/$(TOP)_$(3).spef \
+	TIMING_SDC=$(1)/$(TOP)_func.sdc TIMING_KIND=$(5) TIMING_ENDPOINTS=$(METAL_TIMING_DIR)/endpoints.txt \
+	TIMING_SPARES=$(METAL_TIMING_DIR)/$(2).txt sta -no_splash -exit scripts/metal_timing.tcl \
+	> $(METAL_TIMING_DIR)/$(6).log 2>&1 || { tail -5 $(METAL_TIMING_DIR)/$(6).log; exit 1; }
+
+.PHONY: metal-timing
+
+metal-timing:
+	@mkdir -p $(METAL_TIMING_DIR)
+	sed -n 's/^changed \(\S*\) \(\S*\)$$/\1\/\2/p' $(METAL_GATES_REPORT) > $(METAL_TIMING_DIR)/endpoints.txt
+	test -s $(METAL_TIMING_DIR)/endpoints.txt
+	awk '!/^#/ { print $$3 }' $(METAL_RESULTS)/used_spares.txt > $(METAL_TIMING_DIR)/spares.txt
+	: > $(METAL_TIMING_DIR)/none.txt
+	$(call metal_timing,$(METAL_TIMING_BEFORE),none,ss,$(KIT_LIB_SS),slack_max,before_ss)
+	$(call metal_timing,$(METAL_TIMING_AFTER),spares,ss,$(KIT_LIB_SS),slack_max,after_ss)
+	$(call metal_timing,$(METAL_TIMING_BEFORE),none,ff,$(KIT_LIB_FF),slack_min,before_ff)
+	$(call metal_timing,$(METAL_TIMING_AFTER),spares,ff,$(KIT_LIB_FF),slack_min,after_ff)
+	python3 scripts/metal_timing_table.py --before-setup $(METAL_TIMING_DIR)/before_ss.log \
+		--after-setup $(METAL_TIMING_DIR)/after_ss.log --before-hold $(METAL_TIMING_DIR)/before_ff.log \
+		--after-hold $(METAL_TIMING_DIR)/after_ff.log --output $(METAL_TIMING_DIR)/table.txt
+
+# Settings of a step on the release 2.2 layout: the 2.1 layout's, in the folders of 2.2
+METAL_LAYOUT = $(SPARE_LAYOUT) FLOW_WORK=$(METAL_FLOW_WORK) FLOW_STAMP=metal_flow_ \
+	CHECK_DIR=$(METAL_DIR)/checks VIEWS_DIR=$(CURDIR)/$(METAL_DIR)/views
+
+.PHONY: metal-views
+
+metal-views: metal-final
+	$(MAKE) --no-print-directory views $(METAL_LAYOUT) -o $(METAL_RESULTS)/6_final.odb
+
+# The used-spare list joins the hand-off views and is read back
+.PHONY: metal-used-view
+
+metal-used-view:
+	cp $(METAL_RESULTS)/used_spares.txt $(VIEWS_DIR)/$(TOP)_used_spares.txt
+	@listed=$$(grep -vc '^#' $(VIEWS_DIR)/$(TOP)_used_spares.txt); \
+	gates=$$(grep -c '^gate ' $(METAL_GATES)); \
+	if [ "$$listed" -eq "$$gates" ] && [ "$$gates" -gt 0 ]; then \
+	  echo "metal-used-view: $(VIEWS_DIR)/$(TOP)_used_spares.txt written and read back, $$listed spares for $$gates gates"; \
+	else \
+	  echo "metal-used-view: FAIL $$listed spares listed for $$gates gates"; exit 1; \
+	fi
+
+# DRC on further draws of windows of the 2.2 final layout, each seed with its own
+# output folder, four at a time, until every window with changed wiring is drawn:
+# make metal-drc-draws METAL_DRC_SEEDS="2 3 4 5"
+METAL_DRC_SEEDS ?= 2 3 4 5
+METAL_DRC_OUT = $(BUILD)/signoff/$(TOP)_2_2_drc
+
+.PHONY: metal-drc-draws metal-drc-windows
+
+metal-drc-draws:
+	@mkdir -p $(dir $(METAL_DRC_OUT))
+	@printf '%s\n' $(METAL_DRC_SEEDS) | xargs -P 4 -I SEED sh -c \
+	  'signoff run $(SIGNOFF_METAL_CONFIG) --only drc --seed SEED --out $(METAL_DRC_OUT)_SEED -j 2 > $(METAL_DRC_OUT)_SEED.log 2>&1; \
+	   echo "metal-drc-draws: seed SEED: $$(grep -E "^(PASS|FAIL) +drc" $(METAL_DRC_OUT)_SEED.log || echo "no drc line")"'
+	@failed=0; for seed in $(METAL_DRC_SEEDS); do \
+	  grep -qE "^PASS +drc" $(METAL_DRC_OUT)_$$seed.log || failed=$$((failed + 1)); \
+	done; \
+	echo "metal-drc-draws: $$failed of $(words $(METAL_DRC_SEEDS)) draws failed or did not run"; test $$failed -eq 0
+
+# Windows that the release run and the further draws covered, those with changed
+# wiring among them, and those never drawn
+METAL_DRC_RUNS ?= $(BUILD)/signoff/$(TOP)_2_2 $(foreach seed,$(METAL_DRC_SEEDS),$(METAL_DRC_OUT)_$(seed))
+
+metal-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die 147.96 206.28 --names --map --def $(METAL_FLOW_WORK)/results/final.def \
+	  --changed $(METAL_RESULTS)/changed_nets.txt $(METAL_DRC_RUNS)

@@ -27,6 +27,19 @@ SIGNOFF_GRADE_SETTINGS = $(GRADE_LAYOUT) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CO
 	COMPARE_BEFORE=$(ECO_DIR)/views COMPARE_AFTER=$(GRADE_DIR)/views CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks \
 	CLOCK_LIMITS="skew=100 branch_offset=48" -o $(GRADE_RESULTS)/6_final.odb
 
+# Release 2.2, signed off on its metal-only fix with 2.1's own checks, its views
+# compared with 2.1's, the spare report on the used-spare list, the mask list and
+# the changed paths' slack against 2.1
+SIGNOFF_METAL_CONFIG := signoff/$(TOP)_2_2.toml
+SIGNOFF_METAL_STEPS := views compare-views signoff-run power-figures scan-sim xcheck check-clocks check-m7 cell-report \
+	check-floorplan sram-margins spare-used-report metal-used-view mask-list metal-timing metal-figures
+SIGNOFF_METAL_SETTINGS = $(METAL_LAYOUT) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_METAL_CONFIG) \
+	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_2_2 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_2_2.log \
+	COMPARE_BEFORE=$(SPARE_DIR)/views COMPARE_AFTER=$(METAL_DIR)/views CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks \
+	CLOCK_LIMITS="skew=100 branch_offset=48" SPARE_VIEW=$(CURDIR)/$(METAL_DIR)/views/$(TOP)_spares.txt \
+	MASK_REPORT=$(METAL_DIR)/checks/masks/mask_list.txt MASK_VIEW=$(CURDIR)/$(METAL_DIR)/views/$(TOP)_masks.txt \
+	-o $(METAL_RESULTS)/6_final.odb
+
 .PHONY: signoff signoff-run release
 
 # Build every stage to GDS, then run each step even after one fails, and repeat
@@ -40,9 +53,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory spare-final
+	$(MAKE) --no-print-directory metal-final
 	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
 	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) \
-	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) 2>&1 | \
+	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) $(SIGNOFF_METAL_STEPS:%=signoff-metal-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
@@ -102,3 +116,13 @@ sram-margins:
 
 power-figures:
 	@python3 scripts/power_figures.py $(SIGNOFF_OUT)/report.json --def $(FINAL_DEF) --lib $(KIT_MACRO_LIB)
+
+# One step of release 2.2 on its final netlist and DEF
+signoff-metal-step-%:
+	@echo "signoff: make $* for release 2.2"
+	@if $(MAKE) --no-print-directory $* $(SIGNOFF_METAL_SETTINGS) NETLIST=$(METAL_RESULTS)/6_final.v \
+	    CELL_DEF=$(METAL_FLOW_WORK)/results/final.def FLOORPLAN_DEF=$(METAL_FLOW_WORK)/results/final.def; then \
+	  echo "signoff: 2.2-$* PASS$(SIGNOFF_DRY_RUN)"; \
+	else \
+	  echo "signoff: 2.2-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
+	fi

@@ -5,9 +5,12 @@ SPARE_GROUPS ?= 48
 SPARE_MAX_REACH ?= 25
 SPARE_REPORT_DIR = $(CHECK_DIR)/spares
 
+# Spares that a metal fix wired into the logic, left empty for release 2.1
+SPARE_USED ?=
+
 # Run the report on a DEF: $(call spare_report,DEF), since the LEF list must come after the DEF
 spare_report = python3 scripts/spare_report.py $(1) --groups $(SPARE_GROUPS) --max-reach $(SPARE_MAX_REACH) \
-	--lef $(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)
+	$(if $(SPARE_USED),--used $(SPARE_USED)) --lef $(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)
 
 .PHONY: spare-report spare-report-case
 
@@ -20,7 +23,7 @@ spare-report:
 	@mkdir -p $(SPARE_REPORT_DIR)
 	@echo "spare-report: $(SPARE_DEF), report in $(SPARE_REPORT_DIR)/report.txt"
 	@$(call spare_report,$(SPARE_DEF)) --output $(SPARE_REPORT_DIR)/report.txt > $(SPARE_REPORT_DIR)/report.log 2>&1; status=$$?; \
-	grep -E "^(design|groups|spare cells|ties:|outputs:|clocks:|scan chains:|reach:|FAIL|PASS)" $(SPARE_REPORT_DIR)/report.log; \
+	grep -E "^(design|groups|spare cells|used:|ties:|outputs:|clocks:|scan chains:|reach:|FAIL|PASS)" $(SPARE_REPORT_DIR)/report.log; \
 	test $$status -eq 0
 	@if [ -n "$(SPARE_VIEW)" ]; then \
 	  cp $(SPARE_REPORT_DIR)/report.txt $(SPARE_VIEW) && test -s $(SPARE_VIEW) && tail -1 $(SPARE_VIEW) | grep -qx PASS && \
@@ -37,9 +40,9 @@ define spare_case
 	@$(call spare_report,$(SPARE_CASE_DIR)/$(1).def) > $(SPARE_CASE_DIR)/$(1).log 2>&1; status=$$?; \
 	grep -E "$(2)|^FAIL: " $(SPARE_CASE_DIR)/$(1).log; \
 	if [ $$status -ne 0 ] && grep -qE "$(2)" $(SPARE_CASE_DIR)/$(1).log; then \
-		echo "spare-report-case: PASS, the report refused $(3)"; \
+		echo "$@: PASS, the report refused $(3)"; \
 	else \
-		echo "spare-report-case: FAIL, $(3) was not refused for its fault"; exit 1; \
+		echo "$@: FAIL, $(3) was not refused for its fault"; exit 1; \
 	fi
 endef
 

@@ -108,6 +108,45 @@ def print_never(first_run, counts, columns, rows):
               f" drawn windows hold {drawn[0]} to {drawn[-1]}, median {statistics.median(drawn):.0f}")
 
 
+# Windows that hold a wire or via of the named nets, from every point of their
+# ROUTED and NEW statements and the segments between them
+def changed_windows(path, nets, width, height, columns, rows):
+    try:
+        with open(path) as file:
+            text = file.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    start = re.search(r"^NETS \d+ ;", text, re.MULTILINE)
+    end = text.find("\nEND NETS", start.end() if start else 0)
+    if not units or not start or end < 0:
+        fail(f"no units or nets section in {path}")
+    scale = float(units.group(1))
+    windows = {}
+    found = set()
+    for match in re.finditer(r"^ *- (\S+)(.*?);\n", text[start.end():end], flags=re.MULTILINE | re.DOTALL):
+        name = match.group(1).replace("\\", "")
+        if name not in nets:
+            continue
+        found.add(name)
+        for statement in re.split(r"\b(?:ROUTED|NEW)\b", match.group(2))[1:]:
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)", statement):
+                x = x if px == "*" else int(px) / scale
+                y = y if py == "*" else int(py) / scale
+                points.append((x, y))
+            for index, (x0, y0) in enumerate(points):
+                x1, y1 = points[min(index + 1, len(points) - 1)]
+                for column in range(int(min(x0, x1) // (width / columns)), int(max(x0, x1) // (width / columns)) + 1):
+                    for row in range(int(min(y0, y1) // (height / rows)), int(max(y0, y1) // (height / rows)) + 1):
+                        windows.setdefault((column, row), set()).add(name)
+    missing = sorted(set(nets) - found)
+    if missing:
+        fail(f"{len(missing)} changed nets are not in {path}, first {missing[0]}")
+    return windows
+
+
 # Draw the grid north up, each window marked with the first run that covered it
 def print_map(first_run, columns, rows):
     print("drc_windows: first run to cover each window, north up, '.' never")
@@ -126,6 +165,7 @@ def main():
     parser.add_argument("--map", action="store_true", help="draw the grid with the run that first covered each window")
     parser.add_argument("--markers", action="store_true", help="check each place against the markers of the window's report")
     parser.add_argument("--def", dest="layout", help="list the windows never drawn with their signal wire pieces in this DEF")
+    parser.add_argument("--changed", help="with --def, the changed nets, one a line: fail unless each window that holds their wiring was drawn")
     arguments = parser.parse_args()
     width, height = arguments.die
     columns, rows = arguments.grid
@@ -168,6 +208,21 @@ def main():
     if arguments.layout:
         print_never(first_run, wire_counts(arguments.layout, width, height, columns, rows), columns, rows)
     print(f"drc_windows: {len(first_run)} of the die's {columns * rows} windows covered")
+
+    # Windows with changed shapes, drawn and undrawn
+    if arguments.changed:
+        if not arguments.layout:
+            fail("--changed needs --def")
+        nets = {line.strip() for line in open(arguments.changed) if line.strip()}
+        windows = changed_windows(arguments.layout, nets, width, height, columns, rows)
+        undrawn = sorted(window for window in windows if window not in first_run)
+        print(f"drc_windows: {len(windows)} windows hold wiring of the {len(nets)} changed nets")
+        for window in sorted(windows):
+            state = f"drawn in run {first_run[window]}" if window in first_run else "never drawn"
+            print(f"   {name_of(window)} {state:18s} {len(windows[window]):3d} nets")
+        if undrawn:
+            fail(f"{len(undrawn)} windows with changed wiring never drawn: {' '.join(name_of(window) for window in undrawn)}")
+        print(f"drc_windows: every window with changed wiring was drawn")
 
 
 if __name__ == "__main__":

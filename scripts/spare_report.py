@@ -31,6 +31,8 @@ HIGH_FAMILIES = {"nand", "and", "aoi", "oai"}
 TIE_CELLS = {"tielo": ("L", "lo"), "tiehi": ("H", "hi")}
 
 SPARE_NAME = re.compile(r"^spare_g(\d\d)_([a-z]+\d*)$")
+TIE_NET = re.compile(r"^spare_g\d\d_(lo|hi)$")
+MASTER_KIND = re.compile(r"^([A-Z0-9]+?)xp?\d")
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL|fakeram_256x128$)")
 CLOCK_STAGE = re.compile(r"^(BUF|CKBUF|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -49,6 +51,7 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+?)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 
 Macro = namedtuple("Macro", "width height pins")
 Component = namedtuple("Component", "master x y orient")
+Used = namedtuple("Used", "gate kind spare master x y pins")
 
 
 class ReadError(Exception):
@@ -159,6 +162,38 @@ def read_def(path):
     return design.group(1), int(units.group(1)), components, nets, special
 
 
+def read_used(path):
+    """Entries of a used-spare list: gate kind spare master x_um y_um PIN=NET ..."""
+    entries = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) < 7:
+            raise ReadError(f"{path}:{number}: expected 'gate kind spare master x_um y_um PIN=NET ...', got '{line.strip()}'")
+        gate, kind, spare, master, x, y = words[:6]
+        try:
+            x, y = float(x), float(y)
+        except ValueError:
+            raise ReadError(f"{path}:{number}: {spare} has no x and y in um")
+        pins = {}
+        for word in words[6:]:
+            pin, equals, net = word.partition("=")
+            if not equals or not pin or not net:
+                raise ReadError(f"{path}:{number}: '{word}' is not PIN=NET")
+            if pin in pins:
+                raise ReadError(f"{path}:{number}: {spare} {pin} listed twice")
+            pins[pin] = net
+        entries.append(Used(gate, kind, spare, master, x, y, pins))
+    if not entries:
+        raise ReadError(f"{path}: no used spare listed")
+    for field in ("gate", "spare"):
+        repeated = sorted(name for name, count in Counter(getattr(entry, field) for entry in entries).items() if count > 1)
+        if repeated:
+            raise ReadError(f"{path}: {field} listed more than once: {', '.join(repeated[:5])}")
+    return entries
+
+
 class Design:
     """Components and connections with the lookups that the checks need."""
 
@@ -217,6 +252,12 @@ class Design:
 
 def family(kind):
     return kind.rstrip("0123456789")
+
+
+def master_kind(master):
+    """Function of a master as the used-spare list names it (NOR2 for NOR2x1_ASAP7_75t_L)."""
+    match = MASTER_KIND.match(master)
+    return match.group(1) if match else master
 
 
 def tie_of(kind, pin):
@@ -316,6 +357,8 @@ def main():
     parser.add_argument("--max-reach", type=float, default=25.0,
                         help="largest Manhattan distance in um from a logic cell to a complete group")
     parser.add_argument("--output", type=Path, help="also write the report to this file")
+    parser.add_argument("--used", type=Path, metavar="FILE",
+                        help="spares that a metal fix wired into the logic, one per line: gate kind spare master x_um y_um PIN=NET ...")
     args = parser.parse_args()
 
     lines = []
@@ -358,6 +401,11 @@ def main():
                             if direction is None and use not in ("POWER", "GROUND"))
         if undirected:
             raise ReadError(f"the LEF gives no DIRECTION for {', '.join(undirected[:5])}")
+
+        used = []
+        if args.used:
+            say(f"spare report: reading the used-spare list {args.used}")
+            used = read_used(args.used)
     except ReadError as error:
         fail(str(error))
         finish()
@@ -425,6 +473,73 @@ def main():
     if len(complete) < len(groups):
         fail(f"{len(groups) - len(complete)} groups incomplete")
 
+    # Check every used spare against its line in the list
+    listed_pins = set()
+    used_spares = set()
+    if args.used:
+        say(f"used spares {len(used)} listed in {args.used}")
+        used_faults = 0
+        for entry in used:
+            problems = []
+            component = components.get(entry.spare)
+            match = SPARE_NAME.match(entry.spare)
+            if component is None:
+                problems.append("is not in the DEF")
+            elif not match:
+                problems.append("is not a spare of a group")
+            elif match.group(2) in TIE_CELLS:
+                problems.append("is a tie cell, which holds its group's tie net")
+            elif component.master != entry.master:
+                problems.append(f"is {component.master}, not {entry.master} as listed")
+            if problems:
+                for problem in problems:
+                    say(f"  {entry.spare} {problem}")
+                used_faults += len(problems)
+                continue
+
+            used_spares.add(entry.spare)
+            if master_kind(entry.master) != entry.kind:
+                problems.append(f"is listed as {entry.kind}, but {entry.master} is a {master_kind(entry.master)}")
+
+            # The list gives the cell's centre, which a metal-only fix leaves in place
+            box = design.box(entry.spare)
+            if box is None:
+                problems.append("is not placed")
+            else:
+                x = (box[0] + box[2]) / 2
+                y = (box[1] + box[3]) / 2
+                if abs(x - entry.x) > 0.001 or abs(y - entry.y) > 0.001:
+                    problems.append(f"is centred at {x:.3f} {y:.3f}, not at {entry.x:.3f} {entry.y:.3f} as listed")
+
+            for pin, want in entry.pins.items():
+                direction, use = design.pin_info(entry.spare, pin)
+                if direction is None or use in ("POWER", "GROUND"):
+                    problems.append(f"has no signal pin {pin}")
+                    continue
+                listed_pins.add((entry.spare, pin))
+                if TIE_NET.match(want):
+                    problems.append(f"{pin} is listed on the tie net {want}")
+                    continue
+                net = design.pin_net.get((entry.spare, pin))
+                rail = design.rail(entry.spare, pin)
+                if net == want and not rail:
+                    continue
+                if rail or net in RAIL_NETS:
+                    where = f"on the rail {rail or net}"
+                elif net is None:
+                    where = "open"
+                elif TIE_NET.match(net):
+                    where = f"on the tie net {net}"
+                else:
+                    where = f"on the net {net}"
+                problems.append(f"{pin} {where}, not on {want} as listed")
+            for problem in problems:
+                say(f"  {entry.spare} {problem}")
+            used_faults += len(problems)
+        say(f"used: {len(used_spares)} of {len(used)} listed spares found, {used_faults} faults against the list")
+        if used_faults:
+            fail(f"{used_faults} used-spare faults (spares missing, of another master or kind, moved, or pins off their listed nets)")
+
     # Check the spare inputs against their group's tie nets
     tied = 0
     untied = 0
@@ -442,7 +557,7 @@ def main():
                 continue
             for pin in design.inputs(instance):
                 polarity = tie_of(kind, pin)
-                if polarity is None:
+                if polarity is None or (instance, pin) in listed_pins:
                     continue
                 want = f"spare_g{number}_{polarity}"
                 own_pins.add((instance, pin))
@@ -475,11 +590,15 @@ def main():
     # Check that the outputs are open
     open_outputs = 0
     connected = 0
+    listed_outputs = 0
     for instance in spares:
         kind = SPARE_NAME.match(instance).group(2)
         if kind in TIE_CELLS:
             continue
         for pin in design.outputs(instance):
+            if (instance, pin) in listed_pins:
+                listed_outputs += 1
+                continue
             net = design.pin_net.get((instance, pin))
             others = [f"{other} {other_pin}" for other, other_pin in design.nets.get(net, []) if (other, other_pin) != (instance, pin)]
             rail = design.rail(instance, pin)
@@ -490,9 +609,28 @@ def main():
                 connected += 1
             else:
                 open_outputs += 1
-    say(f"outputs: {open_outputs} open, {connected} connected")
+    say(f"outputs: {open_outputs} open, {connected} connected"
+        + (f", {listed_outputs} used as listed" if args.used else ""))
     if connected:
         fail(f"{connected} spare outputs connected")
+
+    # Count the used and left spares by kind and by group, tie cells aside
+    if args.used:
+        usable = [instance for instance in spares if SPARE_NAME.match(instance).group(2) not in TIE_CELLS]
+        by_kind = defaultdict(Counter)
+        for instance in usable:
+            by_kind[master_kind(design.master(instance))]["used" if instance in used_spares else "left"] += 1
+        say("spares used and left by kind, tie cells aside")
+        order = list(dict.fromkeys(master_kind(master) for kind, master in GROUP_CELLS.items() if kind not in TIE_CELLS))
+        for kind in order + sorted(set(by_kind) - set(order)):
+            say(f"  {kind:6s} {by_kind[kind]['used']:3d} used {by_kind[kind]['left']:4d} left")
+        say("spares used and left by group")
+        for number, members in sorted(groups.items()):
+            taken = sorted(kind for kind, instance in members.items() if instance in used_spares)
+            left = sum(1 for kind, instance in members.items() if kind not in TIE_CELLS and instance not in used_spares)
+            say(f"  group {number} {len(taken):3d} used {left:3d} left" + (f"  ({' '.join(taken)})" if taken else ""))
+        touched = sum(1 for members in groups.values() if any(instance in used_spares for instance in members.values()))
+        say(f"used: {len(used_spares)} spares in {touched} groups, {len(usable) - len(used_spares)} left")
 
     # Trace each spare flop's clock to the port clk
     flops = [instance for instance in spares if SCAN_FLOP.match(design.master(instance))]

@@ -41,8 +41,9 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 2.2 rewires spare cells of the tape-out base in the lower metal layers, and every mask from V5 and M6 up is kept"
 
-# ECO size: no cell added, removed, resized or moved, and at most twice the 21 nets
-# whose pins the proved gate list changes (Liger-OLM release 2.2, section Gate list)
+# ECO size: no cell added, removed, resized or moved, and at most 40 nets rerouted.
+# A goal is never raised: 40 is twice the 20 nets of the second proved gate list,
+# and the third list, with 21, keeps it (Liger-OLM release 2.2, section Gate list).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -61,4 +62,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 40

@@ -11,29 +11,30 @@
 #
 # Tapped nets of 2.1: register field of port 0's head (address[23:16])
 #   _17745_ bit 0, _17748_ bit 1, _17747_ bit 2, _12035_ bit 3, _17744_ bits 7:4 not zero
-# and net2015 (opcode bit 53 low, a read), _34475_ (reset low), _34345_ (unknown-register take),
-# _34336_ and _34258_ (the next state of reply word bits 9 and 1).
+# and net2015 (opcode bit 53 low, a read), net4424 (reset low, buffered from rst_q),
+# _34345_ (unknown-register take), _34336_ (the next state of reply word bit 9) and
+# _34257_ (the select term of bit 1's next state).
 
-# Register field equal to 0x08, out of reset
+# A read of register 0x08
 gate rev_low      NOR2  rev_low_zero       A=_17745_ B=_17748_
 gate rev_high     NOR2  rev_high_zero      A=_17747_ B=_17744_
 gate rev_field    NAND2 rev_field_other    A=rev_low_zero B=rev_high_zero
-gate rev_bit3     NAND2 rev_bit3_low       A=_12035_ B=_34475_
-gate rev_register NOR2  rev_register       A=rev_field_other B=rev_bit3_low
-
-# A read of that register
-gate rev_read     NAND2 rev_read_low       A=rev_register B=net2015
+gate rev_bit3     NAND2 rev_bit3_read_low  A=_12035_ B=net2015
+gate rev_read     OR2   rev_read_low       A=rev_field_other B=rev_bit3_read_low
 
 # Unknown-register take without the REVISION read
 gate rev_unknown  AND2  rev_unknown_take   A=_34345_ B=rev_read_low
 move rebuffer2722 A rev_unknown_take
 
-# REVISION read taken
-gate rev_take_inv INV   rev_take_low       A=_34345_
-gate rev_take     NOR2  rev_take           A=rev_read_low B=rev_take_low
+# REVISION read taken out of reset
+gate rev_armed    NAND2 rev_armed_low      A=_34345_ B=net4424
+gate rev_take     NOR2  rev_take           A=rev_read_low B=rev_armed_low
 
-# Reply word bits 9 and 1 set by it
+# Reply word bits 9 and 1 set by it. Bit 1 is set ahead of rebuffer3415, whose
+# output net runs on M6, and where the OAI22 that drives the flop has no drive
+# for a detour to a spare.
 gate rev_data9    OR2   rev_reply_data9    A=_34336_ B=rev_take
 move u_config.reply_word_q\[9\]$_SDFFE_PP0P_ D rev_reply_data9
-gate rev_data1    OR2   rev_reply_data1    A=_34258_ B=rev_take
-move u_config.reply_word_q\[1\]$_SDFFE_PP0P_ D rev_reply_data1
+gate rev_take_inv INV   rev_take_low       A=rev_take
+gate rev_data1    AND2  rev_reply_data1    A=_34257_ B=rev_take_low
+move rebuffer3415 A rev_reply_data1

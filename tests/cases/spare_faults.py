@@ -10,7 +10,9 @@ DEFAULT_TARGETS = {
     "missing-cell": ("spare_g05_xor0", None),
     "rail-input": ("spare_g11_nand1", "B"),
     "open-input": ("spare_g11_nand1", "B"),
+    "used-on-tie": ("spare_g43_nor1", "A"),
 }
+HIGH_FAMILIES = {"nand", "and", "aoi", "oai"}
 
 
 class FaultError(Exception):
@@ -85,6 +87,32 @@ def input_off_tie(text, instance, pin, rail):
     return text
 
 
+def tie_net(instance):
+    """The group tie net that a spare input belongs on, by the spare's name."""
+    match = re.match(r"^spare_g(\d\d)_([a-z]+)\d*$", instance)
+    if not match:
+        raise FaultError(f"{instance} is not a spare, so its tie net can't be named")
+    return f"spare_g{match.group(1)}_{'hi' if match.group(2) in HIGH_FAMILIES else 'lo'}"
+
+
+def used_on_tie(text, instance, pin, tie):
+    text, removed = remove_connections(text, instance, pin)
+    if len(removed) != 1:
+        raise FaultError(f"{instance} {pin} is on {len(removed)} nets, not one")
+    _, net, connection = removed[0]
+    if re.match(r"^spare_g\d\d_(lo|hi)$", net):
+        raise FaultError(f"{instance} {pin} is already on the tie net {net}, so it is not a used input")
+
+    # Add the pin to the tie net's connections in NETS
+    header, end = section(text, "NETS")
+    statement = re.compile(r"^([ \t]*-[ \t]+" + name_pattern(tie) + r")(?=\s)", re.M).search(text, header.end(), end)
+    if not statement:
+        raise FaultError(f"no net {tie}")
+    text = text[:statement.end()] + " " + connection + text[statement.end():]
+    print(f"spare faults: moved {instance} {pin} from net {net} back to the tie net {tie}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", type=Path, help="DEF to copy")
@@ -93,6 +121,7 @@ def main():
     parser.add_argument("--instance", help="spare instance to change, by default the case's own")
     parser.add_argument("--pin", help="input pin to move, by default the case's own")
     parser.add_argument("--rail", default="VSS", help="special net for rail-input")
+    parser.add_argument("--tie", help="tie net for used-on-tie, by default the group's own for the pin")
     args = parser.parse_args()
     instance = args.instance or DEFAULT_TARGETS[args.fault][0]
     pin = args.pin or DEFAULT_TARGETS[args.fault][1]
@@ -103,6 +132,8 @@ def main():
         text = args.source.read_text()
         if args.fault == "missing-cell":
             text = missing_cell(text, instance)
+        elif args.fault == "used-on-tie":
+            text = used_on_tie(text, instance, pin, args.tie or tie_net(instance))
         else:
             text = input_off_tie(text, instance, pin, args.rail if args.fault == "rail-input" else None)
         args.target.parent.mkdir(parents=True, exist_ok=True)
