@@ -77,3 +77,9 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb $(call stamp,metal_f
 ifneq ($(FLOW_WORK),$(METAL_FLOW_WORK))
 $(METAL_FLOW_WORK)/results/final.def: $(METAL_RESULTS)/6_final.odb ;
 endif
+
+# Figures of the runs table from the fix's logs and the final report
+.PHONY: metal-figures
+
+metal-figures: $(METAL_RESULTS)/6_final.odb
+	tools/metal_figures.sh $(METAL_LOGS) $(METAL_FLOW_WORK)/reports/asap7/$(TOP)/base
