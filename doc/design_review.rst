@@ -347,6 +347,84 @@ written. The table gives the test or run that covers each fix.
      - Release 2.1 takes no delay buffer below the ``clk`` port, where 2.0
        takes one of about 13 ps. The means come to +6.0 and +5.6 ps.
      - The clock check on runs spare-2 and release-2.1
+   * - 32
+     - Release 2.2. Every ``eco/*.patch`` is applied to the 1.1 copy, from
+       which the grade's and the tape-out base's netlists are made. A 2.2
+       patch there would change 1.1's synthesis, whose ``[frozen]``
+       exceptions name cells by number, give 2.1 the new register, and apply
+       the gate list to a base that already has it.
+     - Serious
+     - The 2.2 patch lives in ``eco/release_2_2/`` and is applied only to a
+       copy of its own in ``build/metal/src``.
+     - ``make release`` comparing every earlier release's record and final
+       DEF (release-2.2)
+   * - 33
+     - Release 2.2. The router moves wires that a fix does not touch: the 1.1
+       ECO rerouted 606 untouched nets of 1,515, and the band's clock
+       branches run on M6. One moved M6 wire fails the frozen layers and the
+       mask goal, and collateral reroutes break the nets goal.
+     - Serious
+     - The changed nets are routed in a scratch session from the patched DEF
+       with every other net, the clock included, held as special wiring, on
+       M2 to M5, and spliced back.
+     - Sign-off's frozen check (layers V5 to V9, clock tree) and the mask
+       list on runs fix22-1 to fix22-3 and release-2.2
+   * - 34
+     - Release 2.2. The plan's fallback for a net on M6 could only fail: it
+       let a mask change while the same release keeps V5 and M6 up. Port 0's
+       register field runs from the west column to the band.
+     - Serious
+     - The layers of every tapped net are read from the 2.1 DEF first, and
+       ``make metal-gates`` refuses a tap on a net that reaches M6. The
+       buffered take ``net2714`` and bit 1's buffered select ``net3407``
+       were refused so, and their inputs tapped instead.
+     - ``make metal-gates`` and ``make metal-gates-case`` (a tap on
+       ``net2714``)
+   * - 35
+     - Release 2.2. A hand mapping sized on the RTL's names patches only the
+       unknown-register leg, which leaves a read of 0x08 without a reply, and
+       a read-data mux decoded by the low bits would return the seed ORed
+       with 0x0202.
+     - Serious
+     - The gate list is worked out from the 2.1 final netlist against the 2.2
+       synthesis, endpoint by endpoint (18 endpoints), and proved before any
+       layout step.
+     - ``make metal-gates`` (solver) and ``make metal-equivalence``, sign-off's
+       equiv and rtl checks, and the bench's all-ones seed and staged-half
+       cases
+   * - 36
+     - Release 2.2. The spare gates and their tie nets are dont_touch, which
+       blocks the edit.
+     - Minor
+     - The fix clears dont_touch on the spares that it uses and on the tie
+       nets that it takes pins from.
+     - The fix stage and the spare report on the used-spare list
+   * - 37
+     - Release 2.2. Thirteen draws left 143 windows of 2.1 undrawn, one of
+       them in the band at the spine's mouth, so the changed shapes might
+       never be checked.
+     - Minor
+     - Draws continue until every window that holds a changed net's wiring
+       has been drawn, and the record lists any that is not.
+     - ``make metal-drc-windows`` on the DRC draws of release 2.2
+   * - 38
+     - Release 2.2. The first gate list took its reset term from
+       ``_34475_``, which matched the reset in random simulation but is a
+       decode of port 0's head that arrives at 851 ps. The changed paths
+       missed by 93.7 ps at SS.
+     - Serious
+     - The reset term comes from ``net4424``, a buffer chain from
+       ``rst_q``, and only the branch that sets bits 9 and 1 takes it, since
+       the unknown-register mask needs none.
+     - The changed-path timing of runs fix22-1 and fix22-2
+   * - 39
+     - Release 2.2. The OR2 that sets reply bit 1 sat 18 um from its flop,
+       and the OAI22xp5 that drives the flop's next state cannot drive the
+       detour. Bit 1 missed by 11.4 ps.
+     - Serious
+     - Bit 1 is set ahead of ``rebuffer3415``, on its input net beside group
+       44, and the spare query centres on the 2.1 cells that a gate joins.
+     - The changed-path timing of runs fix22-2 and fix22-3
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
@@ -357,7 +435,9 @@ targets for IR drop and clock insertion before synthesis (*Liger-OLM release
 2.0*). Findings 22 to 25 came from the grade's correlation and layout runs
 (Timing correlation against sign-off, Release 2.0 runs). Findings 26 to 29
 came from the review of the spare plan of release 2.1 (*Liger-OLM release
-2.1*), and 30 and 31 from its layout runs (Release 2.1 runs).
+2.1*), and 30 and 31 from its layout runs (Release 2.1 runs). Findings 32
+to 37 came from the review of the plan of release 2.2, the metal-only fix
+(*Liger-OLM release 2.2*), and 38 and 39 from its runs (Release 2.2 runs).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

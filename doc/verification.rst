@@ -440,6 +440,16 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        tie net, no spare output connected, every spare flop clocked from ``clk``
        and in no chain, and every logic cell within 25 um of a complete group (a
        group without its XOR2, a spare input on VSS, a spare input open)
+   * - ``make spare-used-report``
+     - release 2.2: the spare report with the used-spare list of the fix, where
+       every listed spare has its master, place and listed nets, its other inputs
+       stay on the tie nets, and every other spare passes as in 2.1, with the used
+       and left spares counted by kind and group (a used NOR2 input moved back onto
+       its tie net, ``make spare-used-report-case``)
+   * - ``make mask-list``
+     - release 2.2: the GDS layers that differ from 2.1, with their shapes,
+       instances and merged area, all among M1 to M5 and V1 to V4 (a filler moved
+       by one site, ``make mask-list-case``)
 
 Known weaknesses
 ----------------
@@ -474,3 +484,100 @@ reasoning, and are not fixed:
 * The request crossbar's round-robin survivor is shown invisible at the ports by
   an exhaustive comparison of the written choice, not by a proof of the mutated
   netlist, and sign-off does not say which loop iteration it forced.
+
+Release 2.2
+-----------
+
+The REVISION change carries its bench in the same patch as the RTL,
+``eco/release_2_2/revision.patch``, which ``make metal-source`` applies to a copy
+of the 1.1 sources (Liger-OLM interface, section Revision). The reference model
+answers a read of 0x08 with CONFIG and exactly 0x0202 in the data field, whatever
+the seed, the staged seed half, the mask and the counters hold. It takes a write to
+0x08 as one to an unknown register, so the reply is ERROR with the request's thread
+and sequence, the protocol counter gains one, and no register or staged half
+changes. The register number and its value are defined in the bench package
+instead of being taken from the RTL package, so the bench also builds on release
+2.1 and a wrong constant in the RTL is caught. Every reply to a read of 0x08 must
+match exactly. A CONFIG or ERROR reply on grant port 0 that matches nothing owed
+and names the thread of a REVISION read is reported against that read.
+
+The first part of ``+test=config`` reads 0x08 among the reads after reset and
+behind the seed write that a BANK_STATUS read already waits behind. Its read of
+an unknown register moved from 0x08 to 0x09, the lowest register that is still
+unknown, which also catches a decode of REVISION by bit 3 alone. In
+``+test=random`` a REVISION read follows every seed write, and the random register
+reads can land on 0x08 as before, now predicted as 0x0202.
+
+The REVISION cases run at the end of ``+test=config``, after the bank status
+cases, so the bench keeps its twelve runs. ``+test=revision`` runs them alone
+outside sign-off. They cover:
+
+* a read after reset;
+* a read with the seed, the staged half and all four counters at 0xFFFF, where
+  SEED_LO and SEED_HI were written 0xFFFF through the accepted write sequence and
+  read back first, which catches a read mux decoded by the low register bits;
+* reads after an accepted BANK_ENABLE write of 0xFFA5 with its clear, and after
+  all four counters were written 0x0000;
+* writes of 0x0000 and 0xFFFF to 0x08, each giving ERROR and one more protocol
+  error, with every other register read back unchanged;
+* reads of 0x08 on ports 1 to 3, which are dropped and counted;
+* a write of 0xC3A5 to 0x08 between a SEED_LO write of 0x3C5A and a SEED_HI
+  write of 0x0F1E, after which SEED_LO reads 0x3C5A and SEED_HI reads 0x0F1E;
+* reads behind accepted SEED_HI and BANK_ENABLE writes, which wait for the
+  writes' replies;
+* 102 reads of 0x08 among lock traffic on all four ports with the seed all ones,
+  each expected as exactly 0x0202, and 14 SEED_LO writes between them that must
+  not show;
+* a read sent in the first cycle after reset ends, which must be taken at the
+  first edge with ready high and reply 0x0202.
+
+The model's self-test runs at the start of every run. Its steps 44 to 55 check the
+predicted value under an all-ones seed, staged half and retry counter, check that
+a write to 0x08 leaves the staged half and the seed alone while 0x09 still gives
+ERROR, and show the REVISION check refusing an ERROR reply, 0xFFFF, 0x0203 and a
+reply to another thread.
+
+``make metal-bench-case`` builds the 2.2 bench and model against the RTL of the
+1.1 copy (``build/eco/src/rtl``), from which release 2.1 is built, in
+``build/metal/case``. It runs ``+test=config`` up to the first mismatch and passes
+only if that mismatch is an ERROR reply to a read of 0x08. The run stopped at the
+first read of 0x08, among the reads after reset::
+
+   MISMATCH at cycle 465: REVISION read by thread 8 replied ERROR thread 8 seq 24, CONFIG data 0x0202 expected
+
+The case runs in the simulator, four-state, in under two seconds, and CI runs it.
+
+The figures below come from the run bench22-1 (``signoff run
+signoff/olm_slice_2_2.toml --only lock,design,bench,coverage,mutants``) on the 2.2
+copy, next to those of eco11-1 on the 1.1 copy. The lock check of that run
+compared nothing, so lock, bench, coverage and mutants ran again in the full
+sign-off runs of the 2.2 layout (Release 2.2 runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco11-1 (1.1)
+     - bench22-1 (2.2)
+   * - Lines covered
+     - 100% of 382
+     - 100% of 385
+   * - Branches covered
+     - 100% of 160
+     - 100% of 161
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 30 of 30, one more proved equivalent
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 19 of 20
+   * - Twelve runs
+     - 13.4 s
+     - 16.0 s
+
+Mutant 108 of the request crossbar survived again, as in release-1.1 and every
+1.0 run. The draw did not land on the REVISION decode, so the directed cases alone
+test it. In the same setup a run of ``signoff/olm_slice_1_1.toml --only
+lock,bench`` on the 1.1 copy passed its twelve runs in 15.3 s. Its
+``+test=config`` took 57,760 cycles, and 62,270 with the REVISION cases (2.5 s in
+bench22-1).

@@ -15,7 +15,7 @@ metal-source: $(METAL_DESIGN) $(GRADE_FUNC_SDC)
 # patches live in a folder of their own, so the 1.1 copy, from which releases 1.1,
 # 2.0 and 2.1 are built, never sees them. Only files whose content changed are
 # replaced, so that later steps follow content.
-$(METAL_SRC_DESIGN): $(ECO_DESIGN) $(call stamp,metal_source,$(ECO_DESIGN) $(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/tb/*.sv) $(METAL_PATCHES))
+$(METAL_SRC_DESIGN): $(ECO_DESIGN) $(call stamp,metal_source,$(ECO_DESIGN) $(RTL_FILES:%=$(ECO_SRC)/%) $(wildcard $(ECO_SRC)/tb/*.sv) $(METAL_PATCHES))
 	@echo "metal: applying $(METAL_PATCHES) to a copy of $(ECO_SRC) in $(METAL_SRC)"
 	@test -n "$(METAL_PATCHES)" || { echo "metal: FAIL no patch in eco/release_2_2"; exit 1; }
 	rm -rf $(METAL_SRC).new
@@ -57,12 +57,20 @@ $(METAL_GATES_TCL): $(METAL_NETLIST) $(call stamp,metal_gates,$(METAL_GATES) scr
 		--after $(METAL_NETLIST) --def $(METAL_BASE_DEF) --gates $(METAL_GATES) \
 		--netlist $(METAL_EDITED) --tcl $@ --report $(METAL_GATES_REPORT) 2>&1 | tee $(METAL_GATES_DIR)/gates.log
 
-# Prove the edited netlist equal to the 2.2 synthesis, scan held off
+# Prove the edited netlist equal to the 2.2 synthesis, scan held off, before any
+# layout step: the fix's first stage reads the proof's record
+METAL_PROOF := $(METAL_GATES_DIR)/equivalence.txt
+
 .PHONY: metal-equivalence metal-gates-case
 
 metal-equivalence: metal-gates
-	$(MAKE) --no-print-directory equivalence NETLIST=$(METAL_EDITED) RTL_FILES=$(METAL_NETLIST) \
-		EQ_HINTS=$(METAL_SYNTH_DIR)/stages
+	$(MAKE) --no-print-directory $(METAL_PROOF)
+
+$(METAL_PROOF): $(METAL_GATES_TCL)
+	set -o pipefail; $(MAKE) --no-print-directory equivalence NETLIST=$(METAL_EDITED) RTL_FILES=$(METAL_NETLIST) \
+		EQ_HINTS=$(METAL_SYNTH_DIR)/stages 2>&1 | tail -3 > $@.new
+	grep -q "exit 0 (only 0 is a pass)" $@.new
+	mv $@.new $@
 
 # Show the gate list refused without the gate that sets reply bit 1, and with a
 # tap on net2714, whose wiring reaches M6

@@ -28,6 +28,33 @@ step() {
   fi
 }
 
+# Start a step in the background, and collect it later with finish
+declare -A started
+begin() {
+  local name=$1
+  shift
+  mkdir -p build/test
+  echo "=== $name: $* (in the background)"
+  started[$name]=$SECONDS
+  ( "$@" >"build/test/$name.log" 2>&1; echo $? >"build/test/$name.status" ) &
+}
+
+finish() {
+  local name=$1
+  while [ ! -f "build/test/$name.status" ]; do
+    sleep 2
+  done
+  if [ "$(cat "build/test/$name.status")" = 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($((SECONDS - started[$name])) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - started[$name])) s), last lines of build/test/$name.log:"
+    tail -n 30 "build/test/$name.log"
+  fi
+}
+
 # Run sign-off, whose exit status is 0 only for PASS, OPEN or PARTIAL
 signoff_step() {
   local out=$1
@@ -37,11 +64,19 @@ signoff_step() {
 
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
-# Release 1.1: the patched bench, coverage and mutants on a patched copy
+# Releases 1.1 and 2.2: the patched benches, coverage and mutants on the patched
+# copies, side by side
+rm -f build/test/*.status
 step eco_source make eco-source
+step metal_source make metal-source
 config=signoff/olm_slice_1_1.toml
-step eco_function signoff_step build/signoff/ci_eco_function --only lock,design,bench,coverage,mutants
+begin eco_function signoff_step build/signoff/ci_eco_function --only lock,design,bench,coverage,mutants
+config=signoff/olm_slice_2_2.toml
+begin metal_function signoff_step build/signoff/ci_metal_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice.toml
+step metal_bench_case make metal-bench-case
+finish eco_function
+finish metal_function
 step synthesis make synth
 step cell_report make cell-report
 step cell_report_case make cell-report-case
@@ -67,6 +102,9 @@ step spare_report make spare-place-report
 step spare_report_case make spare-place-report-case
 step spare_floorplan make spare-check-floorplan
 step spare_floorplan_case make spare-check-floorplan-case
+
+# Release 2.2: the 2.2 copy's synthesis at 1000 ps
+step metal_synthesis make metal-synth
 
 echo
 for name in "${failures[@]}"; do
