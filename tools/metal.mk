@@ -35,7 +35,7 @@ METAL_NETS = $(METAL_RESULTS)/changed_nets.txt
 metal-fix metal-route metal-final: metal-%: metal-gates
 	$(MAKE) --no-print-directory $(METAL_RESULTS)/$(if $(filter fix,$*),5_5_metal_fix.def,$(if $(filter route,$*),5_7_metal_splice.def,6_final.odb))
 
-$(METAL_RESULTS)/5_5_metal_fix.def: $(METAL_GATES_TCL) $(call stamp,metal_fix,flow/metal_fix.tcl $(METAL_GATES_TCL) $(METAL_BASE_ODB))
+$(METAL_RESULTS)/5_5_metal_fix.def: $(METAL_GATES_TCL) $(METAL_PROOF) $(call stamp,metal_fix,flow/metal_fix.tcl $(METAL_GATES_TCL) $(METAL_BASE_ODB))
 	@echo "flow: release 2.2 gates wired from spares on $(METAL_BASE_ODB)"
 	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
 	rm -f $@
