@@ -600,6 +600,82 @@ more flop of difference between the chains' lengths for each one. The spare
 flip-flops are already on the clock tree, so a fix changes no clock wiring.
 
 
+Release 2.2, REVISION by a metal-only fix
+-----------------------------------------
+
+Release 2.2 is release 2.1 with REVISION (0x08, reads 0x0202) wired from 11 of
+its spare gates in M1 to M5 and V1 to V4 (*Liger-OLM release 2.2*). Every cell
+and its place, the clock tree, the pins and their order, the outline, the M7
+groups and the supply grid are 2.1's, so you can put it in the place of 2.1
+and order only the masks below. Its views are written to ``build/metal/views``
+and read back as 2.1's are, with the spare report (``olm_slice_spares.txt``),
+the used-spare list (``olm_slice_used_spares.txt``) and the mask list
+(``olm_slice_masks.txt``). Figures below are from the layout of run fix22-3
+and its sign-off runs (Release 2.2 runs).
+
+.. image:: ../runs/olm_slice_2_2_fix.png
+   :width: 600
+
+The picture shows the area of the fix, west of the middle band: the used
+spares as boxes and the changed nets traced on their layers, without other
+wiring, fill or the layers above M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View or figure
+     - Change from release 2.1
+   * - Function
+     - A read of 0x08 replies CONFIG 0x0202 where 2.1 replies ERROR, and no
+       longer counts a protocol error. Nothing else changes.
+   * - Masks
+     - M1, V1, M2, V2, M3, V3, M4, V4 and M5 (``make mask-list``). M1 differs
+       only in via pads at the used spares' pins and has the same merged
+       geometry. No base layer, and nothing from V5 up, changes.
+   * - Pins and LEF
+     - None. ``make compare-views`` finds all 417 pin shapes equal to 2.1's.
+   * - Netlist
+     - 2.1's, with 11 spares wired in: 3 NAND2, 3 NOR2, 2 OR2, 2 AND2 and one
+       inverter, in groups 43, 06 and 44. 661 spares are left, tie cells aside, and
+       every group but those three is complete (``make spare-used-report``).
+   * - Scan chains
+     - 2.1's. The fix uses no flip-flop.
+   * - Liberty
+     - Every arc stays. At SS the minimum clock period grows by 12.4 ps, since
+       the changed reply paths now set the block's worst internal slack
+       (+47.0 ps against 2.1's +56.7 ps). No other arc moves by more than 1.4
+       ps.
+   * - Mean register clock arrival
+     - 292.0 ps at SS and 171.0 ps at FF, +6.1 and +5.6 ps from release 1.1's,
+       as 2.1's.
+   * - Power at TT, workload activity
+     - 83.24 mW, the clock tree 4.03 mW and the standard cells' leakage
+       10.35 uW, as 2.1's.
+   * - Static IR drop
+     - 0.69%, as 2.1's. The chip's share is unchanged.
+   * - SRAM margins at SS
+     - Launched +56.7 ps, captured +190.0 ps, as 2.1's.
+
+The used spares are listed below. A later fix takes the nearest unused spares
+of its kinds, and the spare report of 2.2 lists what is left by kind and group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left, of 14 cells without the ties
+   * - 43
+     - NOR2 (2), NAND2 (2), OR2, AND2
+     - 8
+   * - 06
+     - NAND2, NOR2, inverter
+     - 11
+   * - 44
+     - OR2, AND2
+     - 12
+
 Hand-off views
 --------------
 

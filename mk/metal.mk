@@ -167,3 +167,11 @@ METAL_DRC_RUNS ?= $(BUILD)/signoff/$(TOP)_2_2 $(foreach seed,$(METAL_DRC_SEEDS),
 metal-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --die 147.96 206.28 --names --map --def $(METAL_FLOW_WORK)/results/final.def \
 	  --changed $(METAL_RESULTS)/changed_nets.txt $(METAL_DRC_RUNS)
+
+# Pictures of the release 2.2 layout with the used spares and the changed nets marked
+.PHONY: metal-picture
+
+metal-picture:
+	QT_QPA_PLATFORM=offscreen $(CHECK_ENV) PICTURE_DEF=$(METAL_FLOW_WORK)/results/final.def PICTURE_DIR=$(METAL_DIR)/pictures \
+		MARK_USED=$(METAL_RESULTS)/used_spares.txt MARK_NETS=$(METAL_RESULTS)/changed_nets.txt MARK_AREA="5 85 105 125" \
+		$(VIEWER) -no_splash -exit scripts/metal_picture.tcl
