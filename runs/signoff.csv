@@ -67,3 +67,20 @@ olm_slice_2_1,setup_slack_ns,0.056671
 olm_slice_2_1,synth_cells,34460
 olm_slice_2_1,timed_endpoints,31636
 olm_slice_2_1,wire_length_um,440633
+olm_slice_2_2,bench_new_flows_per_cycle,0.588
+olm_slice_2_2,bench_ops_per_cycle,3.13
+olm_slice_2_2,bench_release_grant_cycles,5
+olm_slice_2_2,bench_turnover_ops_per_cycle,3.07
+olm_slice_2_2,cell_area_um2,5707.37
+olm_slice_2_2,core_area_um2,29760.7
+olm_slice_2_2,die_area_um2,30521.2
+olm_slice_2_2,die_aspect,1.39416
+olm_slice_2_2,excepted_endpoints,0
+olm_slice_2_2,exceptions,2
+olm_slice_2_2,hold_slack_ns,0.011131
+olm_slice_2_2,period_ns,1
+olm_slice_2_2,power_mw,83.2403
+olm_slice_2_2,setup_slack_ns,0.046979
+olm_slice_2_2,synth_cells,36077
+olm_slice_2_2,timed_endpoints,31636
+olm_slice_2_2,wire_length_um,440838
