@@ -386,105 +386,6 @@ clocks, chains and reach, and ``make spare-report-case`` shows it failing on a
 group without its XOR2, on a spare input on the VSS rail and on a spare input
 left open. ``make compare-views`` compares the 2.1 views with the grade's.
 
-Project checks
---------------
-
-Each of these was seen to fail once on a scripted bad input, named in brackets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - What it checks
-   * - ``make scan-sim``
-     - shifts a pattern through all eight chains of the final netlist and checks it
-       at ``scan_out``, with the inversions of each chain traced from the netlist
-       (one chain link cut)
-   * - ``make xcheck``
-     - runs the RTL and the final netlist from X in four-state simulation and checks
-       that no ready, grant valid or scan output is unknown after reset (a counter
-       that lost its reset)
-   * - ``make check-clocks``
-     - insertion delay, skew and the gated branches against the ungated registers,
-       at SS and FF (a skew limit of 5 ps)
-   * - ``make check-m7``
-     - no shape of the block inside a reserved M7 group on the final DEF, and the
-       groups keep at least a third of the M7 tracks (a wire moved into a group)
-   * - ``make check-floorplan``
-     - utilization, keep-outs, pin sides, SRAM orientations and positions, eight
-       chains of equal length, routing layers and the M7 groups (an SRAM turned)
-   * - ``make cell-report``
-     - no removed cell in a netlist and, in sign-off, in the final DEF's fill,
-       decap, tap and hold buffers, and SLVT at most 28% of logic cells (a netlist
-       with a NAND4 and a 0.33-drive cell, a DEF with a hold buffer on a 0.33-drive
-       inverter, a DEF line that can't be read)
-   * - ``make check-lef``
-     - no M7 obstruction or pin of the abstract inside a reserved group, the open
-       groups at least a third of the M7 tracks, and full covers on the other
-       routing layers (an abstract with one M7 cover over the block)
-   * - ``make views-readback``
-     - every hand-off view read back in a fresh session: the abstract with each
-       Liberty as a placed macro, both netlists linked on the restricted kit, each
-       SPEF on the timing netlist with every loaded net annotated, each SDC without
-       a warning, and the GDS (a copy of the views with the SS SPEF cut in half)
-   * - ``make round-robin``
-     - the request crossbar chooses as its round robin is written for all 64
-       inputs, and the round-robin survivor of the mutant check differs from it
-       only where no port requests (the same condition forcing the ``found`` flag
-       too, ``make round-robin-case``)
-   * - ``make equivalence``
-     - the placed netlist is equal to the RTL with ``scan_en`` held at 0 (an AND
-       gate changed to OR)
-   * - ``make spare-report``
-     - release 2.1: every spare group complete, every spare input on its group's
-       tie net, no spare output connected, every spare flop clocked from ``clk``
-       and in no chain, and every logic cell within 25 um of a complete group (a
-       group without its XOR2, a spare input on VSS, a spare input open)
-   * - ``make spare-used-report``
-     - release 2.2: the spare report with the used-spare list of the fix, where
-       every listed spare has its master, place and listed nets, its other inputs
-       stay on the tie nets, and every other spare passes as in 2.1, with the used
-       and left spares counted by kind and group (a used NOR2 input moved back onto
-       its tie net, ``make spare-used-report-case``)
-   * - ``make mask-list``
-     - release 2.2: the GDS layers that differ from 2.1, with their shapes,
-       instances and merged area, all among M1 to M5 and V1 to V4 (a filler moved
-       by one site, ``make mask-list-case``)
-
-Known weaknesses
-----------------
-
-These were found by the model check, by the bench, by the layout runs or by
-reasoning, and are not fixed:
-
-* The idle stamp has two bits. An entry idle for 4k or 4k+1 epochs (k at least 1)
-  looks young again, and a FIRST take-over gets RETRY until its age reaches 2.
-* A bank with a poisoned entry is left out of the live-count check of seed and
-  enable writes, so the slice cannot refuse such a write for a real live entry in
-  that bank. The rule that software writes these registers only with no packet in
-  flight is then the only protection. From release 1.1, BANK_STATUS shows such a
-  bank, but its live bit cannot tell a real live entry from a poisoned one that
-  was live.
-* The bench's window for BANK_STATUS during traffic is wider than the interface
-  allows: an operation without a reply stays pending until a later reply from
-  its port and bank, 66 quiet cycles or a seed or enable write, so a bit that
-  the interface fixes can be accepted either way. The same-port rule assumes
-  that one port's operations on one bank take effect in order, which the
-  interface states for one entry only. Reads at quiet points are exact.
-* An entry left idle by a flow that ends with a PASS, or by a RELEASE whose LAST
-  met a slot in use, still takes a full epoch or two before another flow can take
-  it over.
-* Placement keeps some queue flops in the bank channels (up to 75 of one bank's),
-  so the split of finding 8 of the design review is met only in part.
-* Every timing and power figure that involves an SRAM rests on its typical-only
-  Liberty and is an estimate.
-* The round of ``+test=config`` that catches the ``in_flight`` mutant checks a
-  reply time that the interface leaves open, with a bound taken from the bank
-  pipeline. A change of that pipeline can fail it without a fault at the ports.
-* The request crossbar's round-robin survivor is shown invisible at the ports by
-  an exhaustive comparison of the written choice, not by a proof of the mutated
-  netlist, and sign-off does not say which loop iteration it forced.
-
 Release 2.2
 -----------
 
@@ -559,25 +460,168 @@ sign-off runs of the 2.2 layout (Release 2.2 runs).
    * - Figure
      - eco11-1 (1.1)
      - bench22-1 (2.2)
+     - fix22-3, recorded run (2.2)
    * - Lines covered
      - 100% of 382
+     - 100% of 385
      - 100% of 385
    * - Branches covered
      - 100% of 160
      - 100% of 161
+     - 100% of 161
    * - Mutants caught, all modules
      - 30 of 30
+     - 30 of 30, one more proved equivalent
      - 30 of 30, one more proved equivalent
    * - Mutants caught, control logic
      - 20 of 20
      - 19 of 20
+     - 20 of 20, one more proved equivalent
    * - Twelve runs
      - 13.4 s
      - 16.0 s
+     - 12.3 s
 
-Mutant 108 of the request crossbar survived again, as in release-1.1 and every
-1.0 run. The draw did not land on the REVISION decode, so the directed cases alone
+In bench22-1 mutant 108 of the request crossbar survived again, as in
+release-1.1 and every 1.0 run, and in the recorded run of fix22-3 sign-off
+proved it equivalent. The draw did not land on the REVISION decode, so the directed cases alone
 test it. In the same setup a run of ``signoff/olm_slice_1_1.toml --only
 lock,bench`` on the 1.1 copy passed its twelve runs in 15.3 s. Its
 ``+test=config`` took 57,760 cycles, and 62,270 with the REVISION cases (2.5 s in
 bench22-1).
+
+
+Project checks
+--------------
+
+Each of these was seen to fail once on a scripted bad input, named in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make scan-sim``
+     - shifts a pattern through all eight chains of the final netlist and checks it
+       at ``scan_out``, with the inversions of each chain traced from the netlist
+       (one chain link cut)
+   * - ``make xcheck``
+     - runs the RTL and the final netlist from X in four-state simulation and checks
+       that no ready, grant valid or scan output is unknown after reset (a counter
+       that lost its reset)
+   * - ``make check-clocks``
+     - insertion delay, skew and the gated branches against the ungated registers,
+       at SS and FF (a skew limit of 5 ps)
+   * - ``make check-m7``
+     - no shape of the block inside a reserved M7 group on the final DEF, and the
+       groups keep at least a third of the M7 tracks (a wire moved into a group)
+   * - ``make check-floorplan``
+     - utilization, keep-outs, pin sides, SRAM orientations and positions, eight
+       chains of equal length, routing layers and the M7 groups (an SRAM turned)
+   * - ``make cell-report``
+     - no removed cell in a netlist and, in sign-off, in the final DEF's fill,
+       decap, tap and hold buffers, and SLVT at most 28% of logic cells (a netlist
+       with a NAND4 and a 0.33-drive cell, a DEF with a hold buffer on a 0.33-drive
+       inverter, a DEF line that can't be read)
+   * - ``make check-lef``
+     - no M7 obstruction or pin of the abstract inside a reserved group, the open
+       groups at least a third of the M7 tracks, and full covers on the other
+       routing layers (an abstract with one M7 cover over the block)
+   * - ``make views-readback``
+     - every hand-off view read back in a fresh session: the abstract with each
+       Liberty as a placed macro, both netlists linked on the restricted kit, each
+       SPEF on the timing netlist with every loaded net annotated, each SDC without
+       a warning, and the GDS (a copy of the views with the SS SPEF cut in half)
+   * - ``make round-robin``
+     - the request crossbar chooses as its round robin is written for all 64
+       inputs, and the round-robin survivor of the mutant check differs from it
+       only where no port requests (the same condition forcing the ``found`` flag
+       too, ``make round-robin-case``)
+   * - ``make equivalence``
+     - the placed netlist is equal to the RTL with ``scan_en`` held at 0 (an AND
+       gate changed to OR)
+   * - ``make spare-report``
+     - release 2.1: every spare group complete, every spare input on its group's
+       tie net, no spare output connected, every spare flop clocked from ``clk``
+       and in no chain, and every logic cell within 25 um of a complete group (a
+       group without its XOR2, a spare input on VSS, a spare input open)
+   * - ``make spare-used-report``
+     - release 2.2: the spare report with the used-spare list of the fix, where
+       every listed spare has its master, place and listed nets, its other inputs
+       stay on the tie nets, and every other spare passes as in 2.1, with the used
+       and left spares counted by kind and group (a used NOR2 input moved back onto
+       its tie net, ``make spare-used-report-case``)
+   * - ``make mask-list``
+     - release 2.2: the GDS layers that differ from 2.1, with their shapes,
+       instances and merged area, all among M1 to M5 and V1 to V4 (a filler moved
+       by one site, ``make mask-list-case``)
+   * - ``make metal-gates``
+     - release 2.2: the gate list against the 2.1 final netlist and the 2.2
+       synthesis, with every tapped net below M6 in the 2.1 DEF, every endpoint
+       equal in biased simulation and the configuration unit's endpoints proved
+       by the solver (the gate of bit 1 left out, a tap on ``net2714``, ``make
+       metal-gates-case``)
+   * - ``make metal-equivalence``
+     - release 2.2: the edited netlist proved equal to the 2.2 synthesis by the
+       equivalence checker, before the fix's first layout stage
+   * - ``make metal-timing``
+     - release 2.2: setup at SS and hold at FF of the 18 changed endpoints and of
+       the paths through each used spare, against 2.1, none below 0 (run fix22-1,
+       -93.7 ps, and fix22-2, -11.4 ps)
+   * - ``make metal-drc-windows``
+     - release 2.2: every DRC window that holds a changed net's wiring drawn in
+       the release draw or a further one (the release draw alone, five windows
+       missing)
+   * - ``make metal-bench-case``
+     - release 2.2: the 2.2 bench and model on the 2.1 RTL, which must fail at
+       the first read of 0x08 with an ERROR reply
+
+Known weaknesses
+----------------
+
+These were found by the model check, by the bench, by the layout runs or by
+reasoning, and are not fixed:
+
+* The idle stamp has two bits. An entry idle for 4k or 4k+1 epochs (k at least 1)
+  looks young again, and a FIRST take-over gets RETRY until its age reaches 2.
+* A bank with a poisoned entry is left out of the live-count check of seed and
+  enable writes, so the slice cannot refuse such a write for a real live entry in
+  that bank. The rule that software writes these registers only with no packet in
+  flight is then the only protection. From release 1.1, BANK_STATUS shows such a
+  bank, but its live bit cannot tell a real live entry from a poisoned one that
+  was live.
+* The bench's window for BANK_STATUS during traffic is wider than the interface
+  allows: an operation without a reply stays pending until a later reply from
+  its port and bank, 66 quiet cycles or a seed or enable write, so a bit that
+  the interface fixes can be accepted either way. The same-port rule assumes
+  that one port's operations on one bank take effect in order, which the
+  interface states for one entry only. Reads at quiet points are exact.
+* An entry left idle by a flow that ends with a PASS, or by a RELEASE whose LAST
+  met a slot in use, still takes a full epoch or two before another flow can take
+  it over.
+* Placement keeps some queue flops in the bank channels (up to 75 of one bank's),
+  so the split of finding 8 of the design review is met only in part.
+* Every timing and power figure that involves an SRAM rests on its typical-only
+  Liberty and is an estimate.
+* The round of ``+test=config`` that catches the ``in_flight`` mutant checks a
+  reply time that the interface leaves open, with a bound taken from the bank
+  pipeline. A change of that pipeline can fail it without a fault at the ports.
+* On releases up to 2.1 the only way for software to learn the release is a read
+  of 0x08, which adds one to the protocol counter.
+* The 2.2 bench ties a wrong reply to a REVISION read by its thread, so a stray
+  reply to the same thread on port 0 could be charged to the wrong read. The
+  random runs read 0x08 rarely (0 to 2 times a seed), and the directed cases at
+  the end of ``+test=config`` carry the test.
+* The spare report counts a group as complete while any of its spares are used,
+  so its reach figure says nothing about what is left for a later fix. Group 43
+  has 8 of its 14 cells left after release 2.2.
+* The mask list counts a layer as changed where only via pads moved. M1 is
+  listed for 2.2 although its merged geometry is the same, which is the safe side
+  for the mask order.
+* The gate list took a reset term from a net that random simulation matched to
+  the reset (run fix22-1). The proofs cover the function of the edited netlist,
+  but not the timing character of a tapped net, which only the changed-path
+  timing shows.
+* The request crossbar's round-robin survivor is shown invisible at the ports by
+  an exhaustive comparison of the written choice, not by a proof of the mutated
+  netlist, and sign-off does not say which loop iteration it forced.

@@ -243,6 +243,36 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 11 tracks
      - 0
      - 5,707
+   * - fix22-1
+     - release 2.1's final netlist and layout with the first 2.2 gate list (11
+       spares, reset from ``_34475_``)
+     - fix, routing of 27 nets, final, GDS; frozen check PASS; changed-path
+       timing FAIL; sign-off stopped after its slack check
+     - -93.7 (sign-off)
+     - -685.6 (sign-off, 11 endpoints)
+     - +36.9 (changed paths)
+     - not run (27 nets routed alone)
+     - not run
+     - 5,707
+   * - fix22-2
+     - as fix22-1, second list (10 spares, reset from ``net4424``)
+     - fix, routing, final, GDS, views; changed-path timing FAIL at reply bit 1
+     - -11.4 (changed paths)
+     - not recorded
+     - +37.0 (changed paths)
+     - not run
+     - not run
+     - 5,707
+   * - fix22-3
+     - as fix22-2, third list (11 spares, bit 1 set ahead of ``rebuffer3415``)
+     - fix, routing, final, GDS, views; two whole sign-off runs (the first FAIL
+       on the 1.1 bench, the second with ``--record`` PASS) and own checks (PASS)
+     - +47.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - not run (27 nets routed alone, 0 violations)
+     - 0
+     - 5,707
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -274,6 +304,12 @@ spare-2's), from ``make spare-layout-picture`` on the 2.1 final DEF.
 DEF of run spare-2, with the 768 spare cells marked in red in the same way as the
 patch cells below.
 
+``olm_slice_2_2_fix.png`` is made by ``make metal-picture``
+(``scripts/metal_picture.tcl``) from the final DEF of run fix22-3. It shows the
+area of the fix, 100 by 40 um west of the middle band, with the 11 used spares
+boxed on M2 and the 27 changed nets traced on their layers, without other wiring,
+fill or the layers above M5.
+
 ``olm_slice_1_1_eco_cells.png`` is made by ``make eco-picture``
 (``scripts/eco_picture.tcl``) from the final DEF of release 1.1 (run eco11-1),
 with the 184 cells of the functional patch marked in red, without wiring, fill
@@ -292,3 +328,4 @@ Records
 * The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
+* Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws): `Release 2.2 runs <metal_2_2.rst>`_.

@@ -112,4 +112,85 @@ draw. The bench, coverage, mutants and gate-level runs failed, because the
 
 The model and bench then joined the patch, with the unknown-register read moved
 to 0x09, and the second whole run, with ``--record``, wrote the release's row
-of ``runs/signoff.csv``.
+of ``runs/signoff.csv``::
+
+   SIGNOFF PASS olm_slice_2_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It measured 100% of 385 lines and 161 branches, caught 30 of 30 mutants and 20
+of 20 in control logic with one more proved equivalent, and passed the
+gate-level runs of the 2.2 synthesis and of the fixed layout. Its other figures
+equal the first run's. The project's own checks on the same layout all passed
+(``make signoff``'s 2.2 steps but the sign-off run): views and their read-back,
+the view comparison (417 pins equal, 1,157 of 1,532 arc tables moved, the
+largest the minimum clock period by +12.4 ps at SS), scan shift through the
+eight chains (7,283 flops), four-state reset, clocks (means 292.0 ps at SS and
+171.0 ps at FF, +6.1 and +5.6 ps from 1.1's), M7 groups, cell report (40,849
+logic cells, SLVT 1.29%, no removed cell), floorplan, SRAM margins (+56.7 and
++190.0 ps), the spare report on the used-spare list, the mask list and the
+changed-path timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (release-2.1)
+     - Release 2.2 (fix22-3)
+   * - Setup at SS, hold at FF (sign-off)
+     - +56.7 ps, +11.1 ps
+     - +47.0 ps, +11.1 ps
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - Nets rerouted (goal at most 40)
+     -
+     - 27
+   * - Spares used
+     - 0 of 768
+     - 11 (3 NAND2, 3 NOR2, 2 OR2, 2 AND2, 1 inverter)
+   * - Masks changed
+     -
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+   * - Power at TT
+     - 83.24 mW
+     - 83.24 mW
+   * - IR drop
+     - 0.69%
+     - 0.69%
+   * - Mean register clock arrival against 1.1's
+     - +6.0 ps, +5.6 ps
+     - +6.1 ps, +5.6 ps
+
+DRC draws on the 2.2 layout
+---------------------------
+
+The release draw of the recorded run covered 6 of the 11 windows that hold
+wiring of the 27 changed nets. Four more draws, seeds 2 to 5, each with its own
+output folder and four at a time beside no other run but the recorded sign-off
+(``make metal-drc-draws``), passed with no judged violation and covered the
+other five. Together the five draws covered 129 of the 315 windows, and
+``make metal-drc-windows`` lists each changed window with the draw that first
+covered it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Changed nets in it
+     - First drawn in
+   * - c01r11, c03r11, c03r12, c02r10, c04r13, c05r10
+     - 14, 9, 3, 1, 1, 1
+     - the release draw
+   * - c05r11
+     - 4
+     - seed 2
+   * - c02r11, c04r11, c04r12
+     - 10, 10, 2
+     - seed 3
+   * - c01r12
+     - 1
+     - seed 4
+
+No window with a changed shape is left undrawn. On the release draw alone the
+same command fails and names the five windows that it lacks. The 186 windows
+that none of the five draws covered hold no changed wiring, and they are listed
+with their signal wiring by the same command.
