@@ -137,7 +137,7 @@ The fix runs on the routed 2.1 database in three steps under
    used spares and their tie nets, moves their inputs off the tie nets onto
    the listed nets, connects the outputs and the moved pins, and takes the
    wiring off every net whose pins changed (27 nets: the 21 of the list and
-   the tie nets of the six groups' pins used). It then checks that all 112,884
+   the six tie nets of groups 06, 43 and 44). It then checks that all 112,884
    cells keep their master, place and orientation.
 2. ``flow/metal_route.tcl`` reads the patched DEF in a scratch session. Every
    other net, the clock included, is turned into special wiring with its
@@ -184,3 +184,49 @@ reads the used-spare list (``make spare-used-report``): each used spare is
 wired as listed, every other spare still sits on its tie nets, and the spares
 used and left are counted by kind and group. The mask list is described
 above. The changed paths' slack is compared with 2.1 at SS and FF.
+
+
+Results
+-------
+
+Figures are from the layout of run fix22-3 and its recorded sign-off run
+(Release 2.2 runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup at SS, hold at FF (sign-off)
+     - +56.7 ps, +11.1 ps
+     - +47.0 ps, +11.1 ps
+   * - Worst changed path, setup at SS and hold at FF
+     - +128.9 ps, +36.9 ps
+     - +47.0 ps, +37.0 ps
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (goals 0)
+   * - Nets rerouted
+     -
+     - 27 (goal at most 40)
+   * - Spares used
+     - 0 of 768
+     - 11 gates, no flip-flop
+   * - Masks changed
+     -
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+   * - Mean register clock arrival against 1.1's
+     - +6.0 ps, +5.6 ps
+     - +6.1 ps, +5.6 ps
+   * - Power at TT, IR drop
+     - 83.24 mW, 0.69%
+     - 83.24 mW, 0.69%
+   * - Pins of the abstract
+     -
+     - 417 of 417 equal
+
+The worst changed path runs from port 0's read pointer through the register
+field, the decode and the gated unknown-register take to reply word bit 12. The
+block's worst setup path is now that one, 9.7 ps below 2.1's worst, which is why
+the minimum clock period of the Liberty models grows by 12.4 ps.
