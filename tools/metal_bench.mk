@@ -9,8 +9,9 @@ METAL_CASE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 
 # The RTL comes from the 1.1 copy, from which 2.1 is built, and the bench and model
 # from the 2.2 copy. Run +test=config up to its first mismatch, which must be an
-# ERROR reply to a read of 0x08.
-metal-bench-case: metal-source $(BENCH_CELLS)
+# ERROR reply to a read of 0x08. The clock gate models come from a later include,
+# hence the second expansion.
+metal-bench-case: metal-source $$(BENCH_CELLS)
 	@mkdir -p $(METAL_CASE_DIR)
 	@if grep -q 'REG_REVISION' $(METAL_CASE_RTL); then echo "metal-bench-case: FAIL, the RTL of $(ECO_SRC) already has REVISION"; exit 1; fi
 	@printf '%s\n' $(METAL_CASE_RTL) $(ECO_SRC)/tb/fakeram_256x128.sv $(BENCH_CELLS) $(METAL_CASE_BENCH) > $(METAL_CASE_DIR)/files.f
