@@ -104,6 +104,12 @@ and set data bits 9 and 1.
      - ``spare_g44_and0``
      - reply bit 1's select term cleared by it, into ``rebuffer3415``
 
+Before the list was written, the 2.1 sign-off views gave the slack that the fix
+may spend. At SS the 18 changed endpoints had +128.9 ps (reply bit 1) to +255.8
+ps (the protocol event), and the nets of port 0's register field +107.8 ps (bits
+7 to 4 not zero) to +226.3 ps (bit 3), so a few gates of depth fit. At FF the
+endpoints had +36.9 ps of hold or more, which added delay can only raise.
+
 The list has no flip-flop. Ten nets of 2.1 are tapped: the register field of
 port 0's head (``_17745_``, ``_17748_``, ``_17747_``, ``_12035_`` and
 ``_17744_`` for bits 7 to 4), the read opcode (``net2015``), a buffered reset
