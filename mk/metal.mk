@@ -6,6 +6,8 @@ METAL_PATCHES := $(sort $(wildcard eco/release_2_2/*.patch))
 METAL_SRC_DESIGN := $(METAL_SRC)/design.json
 METAL_DESIGN := $(METAL_DIR)/design.json
 METAL_RTL_FILES := $(RTL_FILES:%=$(METAL_SRC)/%)
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
 
 .PHONY: metal-source
 
