@@ -1,9 +1,6 @@
 # Release 2.2 synthesis with gatesyn: the reference netlist of the metal-only fix,
 # on the 2.2 copy at 1000 ps with the grade's script and settings
 
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
-
 .PHONY: metal-synth
 
 metal-synth: $(METAL_NETLIST)
