@@ -611,7 +611,8 @@ and order only the masks below. Its views are written to ``build/metal/views``
 and read back as 2.1's are, with the spare report (``olm_slice_spares.txt``),
 the used-spare list (``olm_slice_used_spares.txt``) and the mask list
 (``olm_slice_masks.txt``). Figures below are from the layout of run fix22-3
-and its sign-off runs (Release 2.2 runs).
+and its sign-off runs, and the release run release-2.2 gave the same (Release
+2.2 runs).
 
 .. image:: ../runs/olm_slice_2_2_fix.png
    :width: 600

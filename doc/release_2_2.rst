@@ -195,8 +195,9 @@ above. The changed paths' slack is compared with 2.1 at SS and FF.
 Results
 -------
 
-Figures are from the layout of run fix22-3 and its recorded sign-off run
-(Release 2.2 runs).
+Figures are from the layout of run fix22-3 and its recorded sign-off run, and
+the release run release-2.2, on a clean checkout, gave the same layout and
+figures (Release 2.2 runs).
 
 .. list-table::
    :header-rows: 1

@@ -273,6 +273,17 @@ without the SRAMs. The records below the table give the cause and the fix.
      - not run (27 nets routed alone, 0 violations)
      - 0
      - 5,707
+   * - release-2.2
+     - as fix22-3, clean checkout of commit 129b02b
+     - ``make release``: five sign-off runs with the release bars (PASS, records
+       compared), own checks on five layouts, views, spare report, used-spare
+       list and mask list read back
+     - +47.0
+     - 0
+     - +11.1
+     - 27 nets routed alone, 0 violations
+     - 0
+     - 5,707
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -328,4 +339,4 @@ Records
 * The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
-* Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws): `Release 2.2 runs <metal_2_2.rst>`_.
+* Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2): `Release 2.2 runs <metal_2_2.rst>`_.

@@ -194,3 +194,38 @@ No window with a changed shape is left undrawn. On the release draw alone the
 same command fails and names the five windows that it lacks. The 186 windows
 that none of the five draws covered hold no changed wiring, and they are listed
 with their signal wiring by the same command.
+
+release-2.2
+-----------
+
+``make release`` on a clean checkout of commit 7cf30e8 with an empty ``build/``
+stopped after 10 minutes, at the gate list: its rule took the 2.2 netlist's name
+from a make include read later, so it had no prerequisite on synthesis, and the
+netlist did not exist yet. Commit 129b02b names the netlist in the 2.2 make
+include, and a build of ``build/metal`` from empty gave the final DEF of fix22-3
+byte for byte.
+
+``make release`` on a clean checkout of 129b02b with an empty ``build/`` then took
+123 minutes. It rebuilt releases 1.0, 1.1, 2.0 and 2.1 to the final DEFs of their
+release runs and 2.2 to the final DEF of fix22-3, and every sign-off run ended with
+the release bars::
+
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_2_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_2_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Each record was compared (19 of 19 figures each), and all 60 steps of ``make
+signoff`` passed, the 16 of 2.2 among them. The 2.2 figures equal the recorded
+run's: +47.0 ps setup at SS, +11.1 ps hold at FF, 83.24 mW, IR 0.69%, goals 10 of
+10 with 27 nets rerouted, coverage 100% of 385 lines and 161 branches, mutants 30
+of 30. In control logic 19 of 20 were caught, because mutant 108 of the request
+crossbar survived on 2.2 this time, as on 1.1, 2.0 and 2.1 in the same run, while
+sign-off proved it equivalent on 1.0. The mask list, the spare report on the
+used-spare list (11 used as listed, 661 left on their ties) and the changed-path
+timing (+47.0 ps, +37.0 ps) read as in fix22-3. The lock is compared by ``signoff
+lock`` in the working checkout, where it passes.
+
+CI (``.ci/run`` with an empty home) on a clean clone of 129b02b passed 28 steps in
+970 s, beside the release run.
