@@ -575,6 +575,11 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
    * - ``make metal-bench-case``
      - release 2.2: the 2.2 bench and model on the 2.1 RTL, which must fail at
        the first read of 0x08 with an ERROR reply
+   * - ``.ci/run``, free space
+     - before the checks, at least ``CI_MIN_FREE_GB`` (10 GB) free in the
+       checkout's file system; a CI run on a full disk had stopped in synthesis
+       with a write error and failed every later step that read its netlist
+       (``CI_MIN_FREE_GB=100000``, and a value that is not a number)
 
 Known weaknesses
 ----------------
