@@ -677,6 +677,30 @@ of its kinds, and the spare report of 2.2 lists what is left by kind and group.
      - OR2, AND2
      - 12
 
+What is left reaches every logic cell within these distances, to the centre of
+the nearest group with an unused spare of the kind (run spares-left, Release 2.2
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kinds
+     - Groups with one left
+     - Worst reach
+     - 99th percentile
+   * - NAND2, NOR2
+     - 47 of 48
+     - 24.3 um
+     - 20.1 um
+   * - AND2, OR2
+     - 46 of 48
+     - 24.3 um
+     - 20.5 um
+   * - SDFH, INV, BUF, XOR2, AOI22, OAI22
+     - 48 of 48
+     - 22.1 um
+     - 18.8 um
+
 Hand-off views
 --------------
 

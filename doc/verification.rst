@@ -619,7 +619,10 @@ reasoning, and are not fixed:
   the end of ``+test=config`` carry the test.
 * The spare report counts a group as complete while any of its spares are used,
   so its reach figure says nothing about what is left for a later fix. Group 43
-  has 8 of its 14 cells left after release 2.2.
+  has 8 of its 14 cells left after release 2.2. With the used-spare list the
+  report now also gives, for each kind, the reach from every logic cell to the
+  nearest group with an unused spare of that kind; the limit of 25 um
+  still applies to the complete groups only.
 * The mask list counts a layer as changed where only via pads moved. M1 is
   listed for 2.2 although its merged geometry is the same, which is the safe side
   for the mask order.

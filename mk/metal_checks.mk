@@ -13,6 +13,7 @@ spare-used-report:
 	  { echo "$@: FAIL no $(SPARE_USED_DEF) or $(SPARE_USED_LIST), so the 2.2 layout is not built"; exit 1; }
 	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(SPARE_USED_DEF) SPARE_USED=$(SPARE_USED_LIST) CHECK_DIR=$(METAL_CHECK_DIR)
 	@sed -n '/^spares used and left by kind/,/^spares used and left by group/p' $(METAL_CHECK_DIR)/spares/report.txt | sed '$$d'
+	@sed -n '/^reach left by kind/,/^  OAI22/p' $(METAL_CHECK_DIR)/spares/report.txt
 
 # Case: a used NOR input moved back from its functional net onto its group's tie net
 spare-used-report-case: SPARE_DEF = $(SPARE_USED_DEF)

@@ -229,3 +229,31 @@ lock`` in the working checkout, where it passes.
 
 CI (``.ci/run`` with an empty home) on a clean clone of 129b02b passed 28 steps in
 970 s, beside the release run.
+
+spares-left: what 2.2 leaves for a later fix
+---------------------------------------------
+
+With the used-spare list, the spare report also measures, for each kind, the
+distance from every logic cell to the nearest group that still holds an unused
+spare of that kind (Manhattan distance to the group's centre, as the reach of
+release 2.1). ``make spare-used-report`` ran on the 2.2 final DEF that the run
+release-2.2 built (MD5 38894609...), with the used-spare list of that build, and
+passed as before (11 used as listed, 661 left on their ties)::
+
+   reach: worst 22.086 um from input134 (HB1xp67_ASAP7_75t_R) to group 43, 99th percentile 18.819 um, over 40849 logic cells and 48 complete groups (limit 25 um)
+   reach left by kind: from every logic cell to the nearest complete group with an unused spare of the kind
+     SDFH   worst  22.086 um, 99th percentile  18.819 um, 48 groups
+     INV    worst  22.086 um, 99th percentile  18.819 um, 48 groups
+     BUF    worst  22.086 um, 99th percentile  18.819 um, 48 groups
+     NAND2  worst  24.273 um, 99th percentile  20.115 um, 47 groups
+     NOR2   worst  24.273 um, 99th percentile  20.115 um, 47 groups
+     AND2   worst  24.273 um, 99th percentile  20.493 um, 46 groups
+     OR2    worst  24.273 um, 99th percentile  20.493 um, 46 groups
+     XOR2   worst  22.086 um, 99th percentile  18.819 um, 48 groups
+     AOI22  worst  22.086 um, 99th percentile  18.819 um, 48 groups
+     OAI22  worst  22.086 um, 99th percentile  18.819 um, 48 groups
+
+Group 43 has no NAND2, NOR2, AND2 or OR2 left and group 44 no AND2 or OR2, so
+for those kinds the worst reach grows by 2.2 um, still within the 25 um that
+release 2.1 set for the complete groups. The figure is not a limit of its own.
+

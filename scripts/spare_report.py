@@ -700,6 +700,7 @@ def main():
         finish()
     points = list(centres.items())
     distances = []
+    logic_points = []
     worst = (-1.0, None, None)
     unplaced = 0
     for instance, component in components.items():
@@ -711,6 +712,7 @@ def main():
             continue
         x = (box[0] + box[2]) / 2
         y = (box[1] + box[3]) / 2
+        logic_points.append((x, y))
         distance, number = min((abs(x - centre_x) + abs(y - centre_y), number) for number, (centre_x, centre_y) in points)
         distances.append(distance)
         if distance > worst[0]:
@@ -729,6 +731,29 @@ def main():
     if distance > args.max_reach:
         far = len(distances) - next(index for index, value in enumerate(distances) if value > args.max_reach)
         fail(f"{far} logic cells lie farther than {args.max_reach:g} um from a complete group")
+
+    # With a used-spare list, measure what is left: the reach to the nearest group with an unused spare of each kind
+    if args.used:
+        left_groups = defaultdict(list)
+        for number, members in sorted(groups.items()):
+            if number not in centres:
+                continue
+            for kind, instance in members.items():
+                if kind not in TIE_CELLS and instance not in used_spares:
+                    left_groups[master_kind(design.master(instance))].append(number)
+        say("reach left by kind: from every logic cell to the nearest complete group with an unused spare of the kind")
+        order = list(dict.fromkeys(master_kind(master) for kind, master in GROUP_CELLS.items() if kind not in TIE_CELLS))
+        for kind in order:
+            numbers = sorted(set(left_groups.get(kind, [])))
+            if not numbers:
+                say(f"  {kind:6s} none left")
+                continue
+            kind_points = [centres[number] for number in numbers]
+            kind_distances = sorted(min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in kind_points)
+                                    for x, y in logic_points)
+            kind_percentile = kind_distances[math.ceil(0.99 * len(kind_distances)) - 1]
+            say(f"  {kind:6s} worst {kind_distances[-1]:7.3f} um, 99th percentile {kind_percentile:7.3f} um, "
+                f"{len(numbers)} groups")
     finish()
 
 
