@@ -284,6 +284,17 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 27 nets routed alone, 0 violations
      - 0
      - 5,707
+   * - release-2.2b
+     - as fix22-3, clean checkout of commit 0d939ab
+     - ``make release`` repeated on the commit that adds the CI space check and
+       the spare report's reach left by kind: five sign-off runs with the release
+       bars (PASS, records compared), all 60 steps, the same five final DEFs
+     - +47.0
+     - 0
+     - +11.1
+     - 27 nets routed alone, 0 violations
+     - 0
+     - 5,707
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -339,4 +350,4 @@ Records
 * The flow's timer against sign-off's on the release 1.1 database: `Timing correlation against sign-off <correlation.rst>`_.
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
-* Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2): `Release 2.2 runs <metal_2_2.rst>`_.
+* Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.

@@ -257,3 +257,30 @@ Group 43 has no NAND2, NOR2, AND2 or OR2 left and group 44 no AND2 or OR2, so
 for those kinds the worst reach grows by 2.2 um, still within the 25 um that
 release 2.1 set for the complete groups. The figure is not a limit of its own.
 
+release-2.2b: the release repeated on the final commit
+------------------------------------------------------
+
+A CI run on commit 535059f stopped in its first synthesis with a write error,
+because the machine's disk was full (``No space left on device``), and every
+later step that read that netlist failed. With space freed, CI on a clean clone
+of 535059f passed 28 steps in 1037 s. Commit b486fdf makes ``.ci/run`` stop at
+once with less than 10 GB free (a CI build takes 2.0 GB); CI on it passed 28
+steps in 880 s. Commit 0d939ab adds the reach left by kind (spares-left).
+
+``make release`` on a clean checkout of 0d939ab with an empty ``build/`` took 128
+minutes, beside a CI run on the same commit (28 passed, 1090 s). It rebuilt all
+five layouts to the same final DEFs as release-2.2 (2.2: MD5 38894609...), and
+every sign-off run ended with the release bars::
+
+   SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_2_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS olm_slice_2_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Each record was compared (19 of 19), and all 60 steps of ``make signoff``
+passed. The 2.2 figures equal release-2.2's (+47.0 ps setup at SS, +11.1 ps hold
+at FF, 83.24 mW, goals 10 of 10, the same mask list and reach left by kind).
+Mutant 108 of the request crossbar survived on all five layouts this time, each
+with 19 of 20 control mutants caught.
+
