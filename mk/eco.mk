@@ -50,9 +50,17 @@ $(ECO_PATCH): $$(FINAL_NETLIST) $(BUILD)/eco/synth/$(TOP).v $(call stamp,eco_pat
 COMPARE_BEFORE ?= $(BUILD)/views
 COMPARE_AFTER ?= $(ECO_DIR)/views
 
+COMPARE_CORNERS ?= ss
+COMPARE_MAX_PORT_MOVE ?=
+
+# Each corner's Liberty view in turn, every corner run even after one fails
 compare-views:
-	python3 scripts/compare_views.py --lef $(COMPARE_BEFORE)/$(TOP).lef $(COMPARE_AFTER)/$(TOP).lef \
-		--lib $(COMPARE_BEFORE)/$(TOP)_ss.lib $(COMPARE_AFTER)/$(TOP)_ss.lib
+	@failed=0; for corner in $(COMPARE_CORNERS); do \
+	  echo "compare-views: $$corner"; \
+	  python3 scripts/compare_views.py --lef $(COMPARE_BEFORE)/$(TOP).lef $(COMPARE_AFTER)/$(TOP).lef \
+	    --lib $(COMPARE_BEFORE)/$(TOP)_$$corner.lib $(COMPARE_AFTER)/$(TOP)_$$corner.lib \
+	    $(if $(COMPARE_MAX_PORT_MOVE),--max-port-move $(COMPARE_MAX_PORT_MOVE)) || failed=1; \
+	done; test $$failed -eq 0
 
 # Picture of the release 1.1 layout with the cells of the functional patch marked
 .PHONY: eco-picture

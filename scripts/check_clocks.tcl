@@ -104,8 +104,9 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-if {[llength $gates] != 8} {
-  fail "[llength $gates] clock gates found, 8 expected"
+set expected_gates [expr {[info exists ::env(CLOCK_GATES)] && $::env(CLOCK_GATES) ne "" ? $::env(CLOCK_GATES) : 8}]
+if {[llength $gates] != $expected_gates} {
+  fail "[llength $gates] clock gates found, $expected_gates expected"
 }
 
 set gated [dict create]
@@ -156,20 +157,59 @@ if {$latest > [dict get $limits insertion]} {
   pass $summary
 }
 
-# Hold the mean arrival near the reference layout's, since the port budgets count from it
-if {[info exists ::env(CLOCK_MEAN_REFERENCE)] && $::env(CLOCK_MEAN_REFERENCE) ne ""} {
-  set reference $::env(CLOCK_MEAN_REFERENCE)
-  if {![string is double -strict $reference]} {
-    fail "reference mean '$reference' is not a number"
-  } else {
-    set shift [expr {[mean $all_arrivals] - $reference}]
-    set line [format "mean %.1f ps, %+.1f ps from the reference layout's %.1f ps" [mean $all_arrivals] $shift $reference]
-    if {abs($shift) > [dict get $limits mean_shift]} {
-      fail "$line: over [dict get $limits mean_shift] ps"
-    } else {
-      pass $line
-    }
+# Port registers: the first behind the request inputs and the last ahead of the outputs
+set port_names {}
+foreach pin [get_fanout -from [get_ports {req*_valid req*_data[*]}] -endpoints_only -flat] {
+  lappend port_names [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports {gnt*_valid gnt*_data[*] req*_ready}] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
   }
+  lappend port_names [get_full_name [get_cells -of_objects $pin]]
+}
+set port_arrivals {}
+foreach name [lsort -unique $port_names] {
+  if {[dict exists $arrival $name]} {
+    lappend port_arrivals [dict get $arrival $name]
+  }
+}
+if {[llength $port_arrivals] == 0} {
+  fail "no port register found"
+} else {
+  puts [format "check_clocks: %d port registers, mean %.1f ps, %.1f to %.1f ps" [llength $port_arrivals] \
+    [mean $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+}
+
+# Hold the mean arrival near the reference layout's, since the port budgets count from it
+# With CLOCK_MEAN_SCOPE=ports the port registers' mean is held and every register's only reported.
+set scope [expr {[info exists ::env(CLOCK_MEAN_SCOPE)] && $::env(CLOCK_MEAN_SCOPE) ne "" ? $::env(CLOCK_MEAN_SCOPE) : "all"}]
+if {$scope ni {all ports}} {
+  fail "unknown mean scope '$scope'"
+}
+proc compare_mean {what value reference held} {
+  global limits
+  if {![string is double -strict $reference]} {
+    fail "reference $what mean '$reference' is not a number"
+    return
+  }
+  set shift [expr {$value - $reference}]
+  set line [string trim [format "%s mean %.1f ps, %+.1f ps from the reference layout's %.1f ps" $what $value $shift $reference]]
+  if {!$held} {
+    puts "check_clocks: reported $line"
+  } elseif {abs($shift) > [dict get $limits mean_shift]} {
+    fail "$line: over [dict get $limits mean_shift] ps"
+  } else {
+    pass $line
+  }
+}
+if {[info exists ::env(CLOCK_MEAN_REFERENCE)] && $::env(CLOCK_MEAN_REFERENCE) ne ""} {
+  compare_mean "" [mean $all_arrivals] $::env(CLOCK_MEAN_REFERENCE) [expr {$scope eq "all"}]
+}
+if {[info exists ::env(CLOCK_PORT_REFERENCE)] && $::env(CLOCK_PORT_REFERENCE) ne "" && [llength $port_arrivals] > 0} {
+  compare_mean "port register" [mean $port_arrivals] $::env(CLOCK_PORT_REFERENCE) [expr {$scope eq "ports"}]
+} elseif {$scope eq "ports"} {
+  fail "the port registers' mean is to be held, but no reference mean was given"
 }
 
 # Report the SRAM clock pins against the registers, since an offset there is useful skew

@@ -76,11 +76,15 @@ def value_at(numbers, axes, point):
                for i, w1 in weights(axes[0], point[0]) for j, w2 in weights(axes[1], point[1]))
 
 
+INTERNAL_ARCS = ("minimum_period", "min_pulse_width")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--lib", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--show", type=int, default=10, help="largest changes to print")
+    parser.add_argument("--max-port-move", type=float, help="largest move in ps of any port arc")
     arguments = parser.parse_args()
     failed = False
 
@@ -111,6 +115,20 @@ def main():
     print(f"compare_views: {len(before)} arc tables, {len(moves)} moved")
     for _, change, key in moves[:arguments.show]:
         print(f"compare_views: {change:+.2f} in {' / '.join(key)}")
+
+    # Port arcs: every arc but the clock's own period and pulse-width limits
+    if arguments.max_port_move is not None:
+        port_moves = [move for move in moves if move[2][2] not in INTERNAL_ARCS]
+        ports = sum(1 for key in before if key[2] not in INTERNAL_ARCS)
+        if ports == 0:
+            sys.exit(f"compare_views: FAIL no port arc in {arguments.lib[0]}")
+        largest = port_moves[0] if port_moves else (0.0, 0.0, ("none",))
+        line = f"{ports} port arc tables, largest move {largest[1]:+.2f} ps in {' / '.join(largest[2])}"
+        if largest[0] > arguments.max_port_move:
+            print(f"compare_views: FAIL {line}, over {arguments.max_port_move} ps")
+            failed = True
+        else:
+            print(f"compare_views: {line}, within {arguments.max_port_move} ps")
     print("compare_views: FAIL" if failed else "compare_views: PASS")
     sys.exit(1 if failed else 0)
 

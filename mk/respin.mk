@@ -1,0 +1,69 @@
+# Release 3.0: the grade's power respin, clock gating at the same speed, function and abstract
+
+RESPIN_DIR := $(BUILD)/respin
+RESPIN_SRC := $(RESPIN_DIR)/src
+RESPIN_PATCHES := $(sort $(wildcard eco/release_3_0/*.patch))
+RESPIN_SRC_DESIGN := $(RESPIN_SRC)/design.json
+RESPIN_DESIGN := $(RESPIN_DIR)/design.json
+RESPIN_RTL_FILES = $(RTL_FILES:%=$(RESPIN_SRC)/%)
+RESPIN_SYNTH_DIR := $(RESPIN_DIR)/synth
+RESPIN_NETLIST := $(RESPIN_SYNTH_DIR)/$(TOP).v
+
+.PHONY: respin-source
+
+respin-source: $(RESPIN_DESIGN) $(GRADE_FUNC_SDC)
+
+# A copy of the release 2.2 copy, with the 3.0 patches applied in name order. The
+# patches live in a folder of their own, so the copies from which releases 1.1 to
+# 2.2 are built never see them. Only files whose content changed are replaced, so
+# that later steps follow content.
+$(RESPIN_SRC_DESIGN): $(METAL_SRC_DESIGN) $(call stamp,respin_source,$(METAL_SRC_DESIGN) $(RTL_FILES:%=$(METAL_SRC)/%) $(wildcard $(METAL_SRC)/tb/*.sv) $(RESPIN_PATCHES))
+	@echo "respin: applying $(RESPIN_PATCHES) to a copy of $(METAL_SRC) in $(RESPIN_SRC)"
+	@test -n "$(RESPIN_PATCHES)" || { echo "respin: FAIL no patch in eco/release_3_0"; exit 1; }
+	rm -rf $(RESPIN_SRC).new
+	mkdir -p $(RESPIN_SRC).new $(RESPIN_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/design.json $(RESPIN_SRC).new/
+	for patch in $(RESPIN_PATCHES); do \
+	  patch -d $(RESPIN_SRC).new -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	sed -i 's#"$(METAL_SRC)/#"$(RESPIN_SRC)/#g' $(RESPIN_SRC).new/design.json
+	@if grep -q '"$(METAL_SRC)/\|"$(ECO_SRC)/' $(RESPIN_SRC).new/design.json; then echo "respin: FAIL the copy's design file names an earlier copy"; exit 1; fi
+	rsync -rc --delete $(RESPIN_SRC).new/ $(RESPIN_SRC)/
+	rm -rf $(RESPIN_SRC).new
+
+# The grade's period: the design file written from the copy's with the period alone changed
+$(RESPIN_DESIGN): $(RESPIN_SRC_DESIGN) mk/respin.mk
+	@mkdir -p $(@D)
+	python3 scripts/set_period.py --kind design --period $(GRADE_PERIOD_NS) $< $@
+
+# Release 3.0 layout: the grade's flow with 2.1's spare step, on the 3.0 netlist
+RESPIN_FLOW_WORK := $(CURDIR)/$(RESPIN_DIR)/flow
+RESPIN_RESULTS = $(RESPIN_FLOW_WORK)/results/asap7/$(TOP)/base
+RESPIN_LOGS = $(RESPIN_FLOW_WORK)/logs/asap7/$(TOP)/base
+RESPIN_LAYOUT = FLOW_WORK=$(RESPIN_FLOW_WORK) FLOW_NETLIST=$(CURDIR)/$(RESPIN_NETLIST) \
+	FLOW_SDC=$(CURDIR)/$(RESPIN_SYNTH_DIR)/$(TOP).sdc FLOW_STAMP=respin_flow_ FUNC_SDC=$(GRADE_FUNC_SDC) \
+	FLOW_SETTINGS="$(SPARE_FLOW_SETTINGS)" \
+	FLOW_EXTRA_SCRIPTS="flow/correlated_rc.tcl flow/post_cts_grade.tcl" FLOW_PLACE_SCRIPTS="flow/spare_cells.tcl flow/floorplan.tcl" \
+	CHECK_DIR=$(RESPIN_DIR)/checks VIEWS_DIR=$(CURDIR)/$(RESPIN_DIR)/views
+
+.PHONY: respin-floorplan respin-place respin-cts respin-route respin-eco respin-final respin-views respin-layout-picture respin-run-figures
+
+respin-floorplan respin-place respin-cts respin-route respin-eco respin-final respin-views respin-layout-picture respin-run-figures: respin-%: respin-source
+	$(MAKE) --no-print-directory $* $(RESPIN_LAYOUT)
+
+# Power of a layout by register group and by unit, from sign-off's power check in
+# an output folder of its own: make metal-power, make respin-power
+define power_groups
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(1) --only power -v --out $(2) -j 4 > $(2).log 2>&1; \
+	grep -E "^(PASS|FAIL) +power" $(2).log || { tail -5 $(2).log; echo "power: FAIL no power verdict"; exit 1; }
+	set -o pipefail; python3 scripts/power_groups.py $(2) --netlist $(3) --json $(2)/groups.json | tee $(2)/groups.txt
+endef
+
+.PHONY: metal-power respin-power
+
+metal-power:
+	$(call power_groups,$(SIGNOFF_METAL_CONFIG),$(BUILD)/signoff/$(TOP)_2_2_power,$(METAL_RESULTS)/6_final.v)
+
+respin-power:
+	$(call power_groups,signoff/$(TOP)_3_0.toml,$(BUILD)/signoff/$(TOP)_3_0_power,$(RESPIN_RESULTS)/6_final.v)
