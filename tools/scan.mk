@@ -12,7 +12,7 @@ KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7
 POPPY := poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_OPENROAD := openroad -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-clocks check-clocks-case check-clocks-reference-case check-m7 check-m7-case
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-clocks check-clocks-case check-clocks-reference-case check-clocks-port-case check-m7 check-m7-case
 
 # Kit cell models for every threshold
 # The kit models the RVT cells only, so the LVT and SLVT copies are the same models
@@ -196,21 +196,27 @@ xcheck-case: $(CELL_MODELS)
 
 # Clock tree of the final layout at SS and FF: make check-clocks [CLOCK_LIMITS="skew=50"]
 CLOCK_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
-	CLOCK_SDC=$(FUNC_SDC) CLOCK_LIMITS="$(CLOCK_LIMITS)"
+	CLOCK_SDC=$(FUNC_SDC) CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_GATES=$(CLOCK_GATES) CLOCK_MEAN_SCOPE=$(CLOCK_MEAN_SCOPE)
 
 # With CLOCK_REFERENCE set to another layout's check folder, the mean arrival at each
 # corner is held near that layout's
 define check_clocks
 mkdir -p $(1) && \
 reference_mean() { sed -n 's/^check_clocks: pass [0-9]* registers and SRAMs, .*, mean \([0-9.]*\) ps, .*/\1/p' $(CLOCK_REFERENCE)/$$1.log 2>/dev/null; } && \
-ref_ss=""; ref_ff=""; \
+reference_port_mean() { sed -n 's/^check_clocks: [0-9]* port registers, mean \([0-9.]*\) ps, .*/\1/p' $(CLOCK_REFERENCE)/$$1.log 2>/dev/null; } && \
+ref_ss=""; ref_ff=""; port_ss=""; port_ff=""; \
 if [ -n "$(CLOCK_REFERENCE)" ]; then \
   ref_ss=$$(reference_mean ss); ref_ff=$$(reference_mean ff); \
   echo "check_clocks: reference means $${ref_ss:-missing} ps at ss and $${ref_ff:-missing} ps at ff, from $(CLOCK_REFERENCE)"; \
   if [ -z "$$ref_ss" ] || [ -z "$$ref_ff" ]; then ref_ss=missing; ref_ff=missing; fi; \
+  if [ "$(CLOCK_MEAN_SCOPE)" = ports ]; then \
+    port_ss=$$(reference_port_mean ss); port_ff=$$(reference_port_mean ff); \
+    echo "check_clocks: reference port register means $${port_ss:-missing} ps at ss and $${port_ff:-missing} ps at ff"; \
+    if [ -z "$$port_ss" ] || [ -z "$$port_ff" ]; then port_ss=missing; port_ff=missing; fi; \
+  fi; \
 fi; \
-$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ss CLOCK_CORNER=ss CLOCK_LIBS="$(KIT_LIB_SS)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ss.log 2>&1; ss=$$?; \
-$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ff CLOCK_CORNER=ff CLOCK_LIBS="$(KIT_LIB_FF)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ff.log 2>&1; ff=$$?; \
+$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ss CLOCK_PORT_REFERENCE=$$port_ss CLOCK_CORNER=ss CLOCK_LIBS="$(KIT_LIB_SS)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ss.log 2>&1; ss=$$?; \
+$(CLOCK_ENV) CLOCK_MEAN_REFERENCE=$$ref_ff CLOCK_PORT_REFERENCE=$$port_ff CLOCK_CORNER=ff CLOCK_LIBS="$(KIT_LIB_FF)" $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/ff.log 2>&1; ff=$$?; \
 grep -h '^check_clocks:\|ERROR' $(1)/ss.log $(1)/ff.log; \
 test $$ss -eq 0 -a $$ff -eq 0
 endef
@@ -247,6 +253,27 @@ check-clocks-reference-case:
 	fi
 
 check-clocks-reference-case: CLOCK_REFERENCE = $(CLOCK_REFERENCE_CASE)/reference
+
+# Show the check failing against a reference whose port registers' mean lies 12 ps
+# above this layout's, with that mean held: make check-clocks-port-case CLOCK_REFERENCE=...
+CLOCK_PORT_CASE = $(CHECK_DIR)/clocks_port_case
+
+check-clocks-port-case:
+	@mkdir -p $(CLOCK_PORT_CASE)/reference
+	@for corner in ss ff; do \
+	  awk '/^check_clocks: [0-9]* port registers, / { sub(/mean [0-9.]+ ps/, sprintf("mean %.1f ps", substr($$0, index($$0, "mean ") + 5) + 12)) } { print }' \
+	    $(CHECK_DIR)/clocks/$$corner.log > $(CLOCK_PORT_CASE)/reference/$$corner.log || exit 1; \
+	done
+	@if ( $(call check_clocks,$(CLOCK_PORT_CASE)) ); then \
+	  echo "check-clocks-port-case: FAIL, the shifted port register mean was not caught"; exit 1; \
+	elif grep -q "FAIL port register mean .* over 10 ps" $(CLOCK_PORT_CASE)/ss.log $(CLOCK_PORT_CASE)/ff.log; then \
+	  echo "check-clocks-port-case: PASS, the check refused the port registers' mean 12 ps from the reference"; \
+	else \
+	  echo "check-clocks-port-case: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
+check-clocks-port-case: CLOCK_REFERENCE = $(CLOCK_PORT_CASE)/reference
+check-clocks-port-case: CLOCK_MEAN_SCOPE = ports
 
 # M7 groups of the final layout
 M7_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)"
