@@ -499,9 +499,9 @@ register is ``address[23:16]`` and its write data ``address[15:0]``.
      - Count
    * - 0x08
      - REVISION (from release 2.2)
-     - 0x0202
+     - 0x0202 (2.2), 0x0300 (3.0)
      - Read-only, so a write is taken as one to an unknown register
-     - {major, minor} = 0x0202
+     - {major, minor}
 
 A read replies CONFIG with the register's value. An accepted write replies
 CONFIG with the request's data field [15:0] echoed. A read or write of any
@@ -612,18 +612,29 @@ found, and the register cannot tell the two apart.
 Revision
 --------
 
-REVISION tells the metal revisions of the slice apart. It exists from release
-2.2, whose value is 0x0202: data[15:8] is the major number 2 and data[7:0] the
-minor number 2.
+REVISION tells the releases of the slice apart. It exists from release 2.2.
+Data[15:8] holds the major number and data[7:0] the minor number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - REVISION
+   * - 1.0, 1.1, 2.0, 2.1
+     - none (a read replies ERROR)
+   * - 2.2
+     - 0x0202
+   * - 3.0
+     - 0x0300
 
 Read
-   A read replies CONFIG with exactly 0x0202 in data[15:0], whatever the
-   seed, the staged seed half, the bank mask and the counters hold. The
-   value is a constant, so reset, a seed or enable write with its clear, and
-   traffic never change it, and a read sent in the first cycle after reset
-   ends waits until ready rises and then replies CONFIG with 0x0202. A read
-   behind a SEED_HI or BANK_ENABLE write on port 0 waits until the write has
-   replied, as every configuration request does.
+   A read replies CONFIG with exactly the release's value in data[15:0],
+   whatever the seed, the staged seed half, the bank mask and the counters
+   hold. The value is a constant, so reset, a seed or enable write with its
+   clear, and traffic never change it, and a read sent in the first cycle
+   after reset ends waits until ready rises and then replies CONFIG with the
+   value. A read behind a SEED_HI or BANK_ENABLE write on port 0 waits until
+   the write has replied, as every configuration request does.
 
 Write
    A write to REVISION is taken as one to an unknown register: it replies

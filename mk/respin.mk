@@ -7,6 +7,7 @@ RESPIN_SRC_DESIGN := $(RESPIN_SRC)/design.json
 RESPIN_DESIGN := $(RESPIN_DIR)/design.json
 RESPIN_RTL_FILES = $(RTL_FILES:%=$(RESPIN_SRC)/%)
 RESPIN_SYNTH_DIR := $(RESPIN_DIR)/synth
+RESPIN_CLOCK_GATES := 128
 RESPIN_NETLIST := $(RESPIN_SYNTH_DIR)/$(TOP).v
 
 .PHONY: respin-source
@@ -67,3 +68,49 @@ metal-power:
 
 respin-power:
 	$(call power_groups,signoff/$(TOP)_3_0.toml,$(BUILD)/signoff/$(TOP)_3_0_power,$(RESPIN_RESULTS)/6_final.v)
+
+# Power of 3.0 against 2.2 by sign-off figure, register group and unit, from the
+# power checks of the two whole sign-off runs
+.PHONY: respin-power-table
+
+respin-power-table:
+	@test -s $(BUILD)/signoff/$(TOP)_2_2/report.json && test -s $(BUILD)/signoff/$(TOP)_3_0/report.json || \
+	  { echo "$@: FAIL the sign-off runs of 2.2 and 3.0 are not both there"; exit 1; }
+	@mkdir -p $(RESPIN_DIR)/checks/power
+	set -o pipefail; python3 scripts/power_groups.py $(BUILD)/signoff/$(TOP)_3_0 --netlist $(RESPIN_RESULTS)/6_final.v \
+	  --before $(BUILD)/signoff/$(TOP)_2_2 $(METAL_RESULTS)/6_final.v | tee $(RESPIN_DIR)/checks/power/table.txt
+
+# DRC on further draws of windows of the 3.0 final layout, each seed with its own
+# output folder, four at a time: make respin-drc-draws [RESPIN_DRC_SEEDS="2 3"]
+RESPIN_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13
+RESPIN_DRC_OUT = $(BUILD)/signoff/$(TOP)_3_0_drc
+
+.PHONY: respin-drc-draws respin-drc-windows
+
+respin-drc-draws:
+	@mkdir -p $(dir $(RESPIN_DRC_OUT))
+	@printf '%s\n' $(RESPIN_DRC_SEEDS) | xargs -P 4 -I SEED sh -c \
+	  'signoff run $(SIGNOFF_RESPIN_CONFIG) --only drc --seed SEED --out $(RESPIN_DRC_OUT)_SEED -j 2 > $(RESPIN_DRC_OUT)_SEED.log 2>&1; \
+	   echo "respin-drc-draws: seed SEED: $$(grep -E "^(PASS|FAIL) +drc" $(RESPIN_DRC_OUT)_SEED.log || echo "no drc line")"'
+	@failed=0; for seed in $(RESPIN_DRC_SEEDS); do \
+	  grep -qE "^PASS +drc" $(RESPIN_DRC_OUT)_$$seed.log || failed=$$((failed + 1)); \
+	done; \
+	echo "respin-drc-draws: $$failed of $(words $(RESPIN_DRC_SEEDS)) draws failed or did not run"; test $$failed -eq 0
+
+# Windows that the release run and the further draws covered, and those never drawn
+respin-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die 147.96 206.28 --names --map \
+	  --def $(RESPIN_FLOW_WORK)/results/final.def $(BUILD)/signoff/$(TOP)_3_0 $(foreach seed,$(RESPIN_DRC_SEEDS),$(RESPIN_DRC_OUT)_$(seed))
+
+# Clock arrivals after the tree, before routing, on placement estimates: the port
+# registers' mean against 1.1's, every register's mean and the gating checks
+RESPIN_CTS_DEF = $(RESPIN_FLOW_WORK)/results/cts.def
+
+.PHONY: respin-clocks-placed
+
+respin-clocks-placed: respin-cts
+	ODB_FILE=$(RESPIN_RESULTS)/4_cts.odb DEF_FILE=$(RESPIN_CTS_DEF) $(ROUTER) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+		> $(RESPIN_LOGS)/4_9_write_def.log 2>&1
+	$(MAKE) --no-print-directory check-clocks $(RESPIN_LAYOUT) CHECK_DIR=$(RESPIN_DIR)/checks_cts FINAL_DEF=$(RESPIN_CTS_DEF) \
+		FINAL_SPEF=estimate CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
+		CLOCK_LIMITS="skew=100 branch_offset=48"

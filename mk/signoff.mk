@@ -40,6 +40,19 @@ SIGNOFF_METAL_SETTINGS = $(METAL_LAYOUT) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_
 	MASK_REPORT=$(METAL_DIR)/checks/masks/mask_list.txt MASK_VIEW=$(CURDIR)/$(METAL_DIR)/views/$(TOP)_masks.txt \
 	-o $(METAL_RESULTS)/6_final.odb
 
+# Release 3.0, signed off on its own layout with 2.1's own checks, its views held to
+# 2.2's port arcs at every corner, the port registers' clock held to 1.1's mean and
+# every register's reported, and the power table against 2.2 from the two sign-off runs
+SIGNOFF_RESPIN_CONFIG := signoff/$(TOP)_3_0.toml
+SIGNOFF_RESPIN_STEPS := views compare-views signoff-run power-figures respin-power-table scan-sim xcheck check-clocks \
+	check-m7 cell-report check-floorplan sram-margins spare-report run-figures
+SIGNOFF_RESPIN_SETTINGS = $(RESPIN_LAYOUT) RTL_FILES="$(RESPIN_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_RESPIN_CONFIG) \
+	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_3_0 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_3_0.log \
+	COMPARE_BEFORE=$(METAL_DIR)/views COMPARE_AFTER=$(RESPIN_DIR)/views COMPARE_CORNERS="ss tt ff" COMPARE_MAX_PORT_MOVE=10 \
+	CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
+	CLOCK_LIMITS="skew=100 branch_offset=48" SPARE_VIEW=$(CURDIR)/$(RESPIN_DIR)/views/$(TOP)_spares.txt \
+	-o $(RESPIN_RESULTS)/6_final.odb
+
 .PHONY: signoff signoff-run release
 
 # Build every stage to GDS, then run each step even after one fails, and repeat
@@ -54,9 +67,11 @@ signoff:
 	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory spare-final
 	$(MAKE) --no-print-directory metal-final
+	$(MAKE) --no-print-directory respin-final
 	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
 	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) \
-	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) $(SIGNOFF_METAL_STEPS:%=signoff-metal-step-%) 2>&1 | \
+	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) $(SIGNOFF_METAL_STEPS:%=signoff-metal-step-%) \
+	  $(SIGNOFF_RESPIN_STEPS:%=signoff-respin-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
@@ -125,4 +140,14 @@ signoff-metal-step-%:
 	  echo "signoff: 2.2-$* PASS$(SIGNOFF_DRY_RUN)"; \
 	else \
 	  echo "signoff: 2.2-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
+	fi
+
+# One step of release 3.0 on its final netlist and DEF
+signoff-respin-step-%:
+	@echo "signoff: make $* for release 3.0"
+	@if $(MAKE) --no-print-directory $* $(SIGNOFF_RESPIN_SETTINGS) NETLIST=$(RESPIN_RESULTS)/6_final.v \
+	    CELL_DEF=$(RESPIN_FLOW_WORK)/results/final.def FLOORPLAN_DEF=$(RESPIN_FLOW_WORK)/results/final.def; then \
+	  echo "signoff: 3.0-$* PASS$(SIGNOFF_DRY_RUN)"; \
+	else \
+	  echo "signoff: 3.0-$* FAIL$(SIGNOFF_DRY_RUN)"; exit 1; \
 	fi

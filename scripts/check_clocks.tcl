@@ -37,11 +37,19 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-if {![file exists $::env(FINAL_SPEF)]} {
+
+# Estimate the wires of a layout that is not routed yet, as the flow does after the tree
+if {$::env(FINAL_SPEF) eq "estimate"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layers {M5 M6}
+  estimate_parasitics -placement
+  puts "check_clocks: parasitics estimated from placement"
+} elseif {![file exists $::env(FINAL_SPEF)]} {
   puts "check_clocks: FAIL no parasitics in $::env(FINAL_SPEF)"
   exit 1
+} else {
+  read_spef $::env(FINAL_SPEF)
 }
-read_spef $::env(FINAL_SPEF)
 
 set block [ord::get_db_block]
 set failures 0
@@ -256,6 +264,37 @@ dict for {gate registers} $branches {
     $gate [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $offset $gate_arrival]
   if {abs($offset) > [dict get $limits branch_offset]} {
     fail "$line: offset over [dict get $limits branch_offset] ps"
+  } else {
+    pass $line
+  }
+}
+
+# Clock gating checks: setup at the gates' enables at the slow corner, hold at the fast one
+set kind [expr {$corner eq "ff" ? "min" : "max"}]
+set worst ""
+set worst_pin ""
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach cell $gate_cells {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {[llength $pin] != 1} {
+    fail "clock gate [get_full_name $cell] has no enable pin"
+    continue
+  }
+  set slack [get_property $pin slack_$kind]
+  if {![string is double -strict $slack]} {
+    fail "no $kind slack at [get_full_name $pin]"
+    continue
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$worst ne ""} {
+  set line [format "clock gating %s slack at %d gate enables, worst %.1f ps at %s" \
+    [expr {$kind eq "min" ? "hold" : "setup"}] [llength $gate_cells] $worst $worst_pin]
+  if {$worst < 0} {
+    fail $line
   } else {
     pass $line
   }

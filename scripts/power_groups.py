@@ -19,6 +19,22 @@ REGISTER_GROUPS = [
 ]
 GROUP_ORDER = [name for name, _ in REGISTER_GROUPS[:3]] + [
     "other registers", "clock tree buffers", "clock gates", "logic and repair buffers", "spare cells", "SRAMs"]
+GATE_KINDS = [
+    ("bank gates", r"\.u_clock_gate\."),
+    ("queue entry gates", r"\.u_entry_gate\."),
+    ("SRAM gates", r"\.u_sram_gate\."),
+    ("grant FIFO entry gates", r"\.u_fifo_gate\."),
+    ("modify and result register gates", r"\.u_(modify|result)_gate\."),
+    ("other gates", r""),
+]
+
+# Each gated group with the gates that clock it, for the gain of each lever
+LEVERS = [
+    ("request queue entries", "queue entry gates"),
+    ("SRAMs", "SRAM gates"),
+    ("grant FIFO entries", "grant FIFO entry gates"),
+    ("modify and result registers", "modify and result register gates"),
+]
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clock_root_delay|clkload)")
@@ -129,44 +145,36 @@ def read_activity(path):
     return clock_rate, found
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run", help="folder of a sign-off run with the power check")
-    parser.add_argument("--netlist", required=True, help="final netlist of the layout")
-    parser.add_argument("--json", help="write the figures here")
-    arguments = parser.parse_args()
-
+def breakdown(run, netlist):
+    """Figures, group sums and unit sums of one sign-off run, in mW"""
     try:
-        report = json.load(open(f"{arguments.run}/report.json"))
+        report = json.load(open(f"{run}/report.json"))
         figures = {name: value["value"] for name, value in report["checks"]["power"]["figures"].items()}
     except (OSError, ValueError, KeyError) as error:
-        fail(f"no power figures in {arguments.run}/report.json: {error}")
-    rows = read_instances(f"{arguments.run}/power/instances.tsv")
-    print(f"power_groups: {len(rows)} instances from {arguments.run}/power/instances.tsv")
+        fail(f"no power figures in {run}/report.json: {error}")
+    rows = read_instances(f"{run}/power/instances.tsv")
+    print(f"power_groups: {len(rows)} instances from {run}/power/instances.tsv")
 
-    # Sum by register group
+    # Sum by register group, and the clock gates by kind
     groups = collections.Counter()
     counts = collections.Counter()
     for name, cell, internal, switching, leakage, total in rows:
         group = group_of(name, cell)
         groups[group] += total * 1e3
         counts[group] += 1
+        if group == "clock gates":
+            kind = unit_of(name, GATE_KINDS)
+            groups[kind] += total * 1e3
+            counts[kind] += 1
     table_total = sum(groups.values())
     macro_added = figures["macro_power_mw"] - groups["SRAMs"]
     if abs(table_total + macro_added - figures["power_mw"]) > 0.05:
         fail(f"the table sums to {table_total:.3f} mW, {macro_added:.3f} mW added to the SRAMs, "
              f"against power_mw {figures['power_mw']}")
-    cells_total = figures["power_mw"] - figures["macro_power_mw"]
-    print(f"power_groups: power_mw {figures['power_mw']:.3f}, macro_power_mw {figures['macro_power_mw']:.3f}, "
-          f"standard cells {cells_total:.3f} mW")
-    print(f"{'group':30s} {'cells':>7s} {'mW':>8s} {'share':>7s}")
-    for group in GROUP_ORDER:
-        value = groups[group] + (macro_added if group == "SRAMs" else 0.0)
-        share = "" if group == "SRAMs" else f"{100 * value / cells_total:6.1f}%"
-        print(f"{group:30s} {counts[group]:7d} {value:8.3f} {share:>7s}")
+    groups["SRAMs"] += macro_added
 
     # Sum the standard cells by unit, the clock tree apart
-    owners = units_of_logic(arguments.netlist)
+    owners = units_of_logic(netlist)
     units = collections.Counter()
     for name, cell, internal, switching, leakage, total in rows:
         group = group_of(name, cell)
@@ -174,23 +182,73 @@ def main():
             units[group] += total * 1e3
         elif total > 0.0:
             units[owners.get(name, "driving no register or port")] += total * 1e3
-    print(f"{'unit':36s} {'mW':>8s} {'share':>7s}")
-    for unit in [name for name, _ in UNITS] + ["driving no register or port", "clock tree buffers", "clock gates", "spare cells"]:
-        if units[unit]:
-            print(f"{unit:36s} {units[unit]:8.3f} {100 * units[unit] / cells_total:6.1f}%")
 
-    # SRAM clock against its reads and writes
-    clock_rate, pins = read_activity(f"{arguments.run}/activity/activity.tcl")
+    clock_rate, pins = read_activity(f"{run}/activity/activity.tcl")
     if sorted(pins) != list(range(8)) or any(set(pins[bank]) != {"clk", "ce_in"} for bank in pins):
         fail("the activity lacks the clock or chip enable of some SRAM")
+    sram = {bank: (pins[bank]["clk"][0] / clock_rate, pins[bank]["ce_in"][1]) for bank in sorted(pins)}
+    return figures, groups, counts, units, sram
+
+
+UNIT_ORDER = [name for name, _ in UNITS] + ["driving no register or port", "clock tree buffers", "clock gates", "spare cells"]
+FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+           "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", help="folder of a sign-off run with the power check")
+    parser.add_argument("--netlist", required=True, help="final netlist of the layout")
+    parser.add_argument("--before", nargs=2, metavar=("RUN", "NETLIST"), help="an earlier layout's run and netlist, to compare")
+    parser.add_argument("--json", help="write the figures here")
+    arguments = parser.parse_args()
+
+    figures, groups, counts, units, sram = breakdown(arguments.run, arguments.netlist)
+    cells_total = figures["power_mw"] - figures["macro_power_mw"]
+    print(f"power_groups: power_mw {figures['power_mw']:.3f}, macro_power_mw {figures['macro_power_mw']:.3f}, "
+          f"standard cells {cells_total:.3f} mW")
+    print(f"{'group':30s} {'cells':>7s} {'mW':>8s} {'share':>7s}")
+    for group in GROUP_ORDER:
+        share = "" if group == "SRAMs" else f"{100 * groups[group] / cells_total:6.1f}%"
+        print(f"{group:30s} {counts[group]:7d} {groups[group]:8.3f} {share:>7s}")
+    for kind, _ in GATE_KINDS:
+        if counts[kind]:
+            print(f"  {kind:28s} {counts[kind]:7d} {groups[kind]:8.3f}")
+    print(f"{'unit':36s} {'mW':>8s} {'share':>7s}")
+    for unit in UNIT_ORDER:
+        if units[unit]:
+            print(f"{unit:36s} {units[unit]:8.3f} {100 * units[unit] / cells_total:6.1f}%")
     print(f"{'SRAM':6s} {'clock runs':>10s} {'chip enable high':>16s}")
-    for bank in sorted(pins):
-        runs = pins[bank]["clk"][0] / clock_rate
-        print(f"{bank:6d} {runs:10.3f} {pins[bank]['ce_in'][1]:16.3f}")
+    for bank, (runs, enable) in sram.items():
+        print(f"{bank:6d} {runs:10.3f} {enable:16.3f}")
+
+    # The same figures against an earlier layout's
+    if arguments.before:
+        old_figures, old_groups, old_counts, old_units, old_sram = breakdown(*arguments.before)
+        old_cells = old_figures["power_mw"] - old_figures["macro_power_mw"]
+        print(f"{'figure, mW':36s} {'before':>8s} {'after':>8s} {'change':>8s}")
+        for name in FIGURES:
+            print(f"{name:36s} {old_figures[name]:8.3f} {figures[name]:8.3f} {figures[name] - old_figures[name]:+8.3f}")
+        print(f"{'standard cells':36s} {old_cells:8.3f} {cells_total:8.3f} {cells_total - old_cells:+8.3f}")
+        print(f"{'group, mW':36s} {'before':>8s} {'after':>8s} {'change':>8s}")
+        for group in GROUP_ORDER:
+            print(f"{group:36s} {old_groups[group]:8.3f} {groups[group]:8.3f} {groups[group] - old_groups[group]:+8.3f}")
+        for kind, _ in GATE_KINDS:
+            if groups[kind] or old_groups[kind]:
+                print(f"  {kind:34s} {old_groups[kind]:8.3f} {groups[kind]:8.3f} {groups[kind] - old_groups[kind]:+8.3f}")
+        print(f"{'lever: group with its gates, mW':36s} {'before':>8s} {'after':>8s} {'change':>8s}")
+        for group, kind in LEVERS:
+            before = old_groups[group] + old_groups[kind]
+            after = groups[group] + groups[kind]
+            print(f"{group:36s} {before:8.3f} {after:8.3f} {after - before:+8.3f}")
+        print(f"{'unit, mW':36s} {'before':>8s} {'after':>8s} {'change':>8s}")
+        for unit in UNIT_ORDER:
+            if units[unit] or old_units[unit]:
+                print(f"{unit:36s} {old_units[unit]:8.3f} {units[unit]:8.3f} {units[unit] - old_units[unit]:+8.3f}")
 
     if arguments.json:
         with open(arguments.json, "w") as output:
-            json.dump({"figures": figures, "groups": groups, "units": units}, output, indent=1)
+            json.dump({"figures": figures, "groups": groups, "units": units, "sram": sram}, output, indent=1)
 
 
 if __name__ == "__main__":
