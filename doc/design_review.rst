@@ -425,6 +425,75 @@ written. The table gives the test or run that covers each fix.
      - Bit 1 is set ahead of ``rebuffer3415``, on its input net beside group
        44, and the spare query centres on the 2.1 cells that a gate joins.
      - The changed-path timing of runs fix22-2 and fix22-3
+   * - 40
+     - Release 3.0. Release 2.2's mean register clock arrival is +6.1 ps at
+       SS and +5.6 ps at FF against 1.1's, so under 4.5 ps is left of the 10
+       ps. An ICGx3 into the 55 clock pins of one queue entry takes 96.5 ps at
+       SS against 47.8 ps for the leaf buffer it would replace, and the queue
+       flops are 47.7% of the sinks, so an entry gate moves the mean by 13 to
+       23 ps, and by about 46 ps below the bank gate.
+     - Serious
+     - Every new gate hangs from the ungated clock beside the bank gate. The
+       clock check holds the port registers' mean (from which the port
+       budgets and Liberty arcs count) within 10 ps of 1.1's and reports every
+       register's mean, and the view comparison holds each Liberty port arc
+       within 10 ps of 2.2's, both read after the tree.
+     - ``make respin-clocks-placed`` and the clock check and view comparison
+       of ``make signoff`` on the 3.0 layout (runs p30-1 to p30-5)
+   * - 41
+     - Release 3.0. The SRAM view charges its clock pin on every edge (1.345
+       pJ) whatever its chip enable, so a skipped write saves nothing: 61.4 mW
+       = 40 + 8 x (0.129 + 2.546) mW with the SRAM clock running in about 0.95
+       of the cycles against 0.78 that use it.
+     - Minor
+     - The write skip is dropped. Each SRAM gets a gate of its own, enabled
+       by its chip enable, and the SRAM goal is at least 2.0 mW below 2.2's.
+     - Sign-off's ``macro_power_mw`` on 3.0 against 2.2 (run power-2.2 and the
+       3.0 runs)
+   * - 42
+     - Release 3.0. The plan's baseline was off: the SRAMs draw 61.4 mW, not
+       61.6, 2.2 has 45 complete spare groups, not 48, and the ring buffer put
+       an 8:1 mux ahead of the SRAM address.
+     - Minor
+     - Both goals are written from 2.2's sign-off figures before the first
+       3.0 layout, and the ring buffer is dropped.
+     - Run power-2.2
+   * - 43
+     - Release 3.0. Assertions on internal enables catch nothing: the
+       testbench may not reach inside the design, mutants run without
+       assertions, and a mutant that only holds a gate open is proved to
+       change no output.
+     - Serious
+     - Each gated register keeps its own load condition under its gate, so a
+       gate held open changes no value and a gate held shut loses a load that
+       the testbench sees at the ports.
+     - Sign-off's mutant check on the 3.0 sources (30 of 30, 20 of 20)
+   * - 44
+     - Release 3.0. Queue and FIFO entries written into the old arrays from
+       differently gated processes are read as memories with several write
+       clocks, and sign-off's mutant prover cannot model them ($mem_v2), so
+       mutants that only hold a gate open stay survivors.
+     - Minor
+     - Each entry's register is declared in its generate block
+       (``g_queue[i].entry``, ``g_fifo[i].entry``, ``g_entry[i].data``) and
+       drives the array.
+     - Mutant check of runs p30-1 and p30-2
+   * - 45
+     - Release 3.0. With the port entries gated, the tree builder balanced
+       the 136 gates with a shorter trunk, and the port registers' mean fell
+       21.0 ps below 1.1's at SS (11.7 ps at FF).
+     - Serious
+     - One LVT buffer below the ``clk`` port, as in release 2.0.
+     - Clock check of runs p30-4 and p30-5
+   * - 46
+     - Release 3.0. A new layout moves the paths between the pins and the port
+       registers, so the Liberty port arcs move by far more than 10 ps
+       against 2.2's (p30-5: up to 123 ps at SS), although no pin moves and
+       the port registers' clock stays within 10 ps. The same netlist laid out
+       again (2.1 against 2.0) moved them by up to 75 ps.
+     - Serious
+     - Open. See Liger-OLM release 3.0, section Results.
+     - The view comparison of ``make signoff`` on the 3.0 layout
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
@@ -438,6 +507,9 @@ came from the review of the spare plan of release 2.1 (*Liger-OLM release
 2.1*), and 30 and 31 from its layout runs (Release 2.1 runs). Findings 32
 to 37 came from the review of the plan of release 2.2, the metal-only fix
 (*Liger-OLM release 2.2*), and 38 and 39 from its runs (Release 2.2 runs).
+Findings 40 to 43 came from the review of the plan of release 3.0, the power
+respin (*Liger-OLM release 3.0*), and 44 to 46 from its runs (Release 3.0
+runs).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

@@ -52,6 +52,21 @@ foreach inst [$block getInsts] {
 }
 puts "spare_cells: [llength $logic] placed logic cells"
 
+# Count the pins named in SPARE_PORT_POINTS as logic too
+# The clock tree's root buffers are placed at the clk pin after this step, so a
+# layout whose own logic stays clear of that pin takes it as a point to reach.
+if {[info exists ::env(SPARE_PORT_POINTS)]} {
+  foreach port $::env(SPARE_PORT_POINTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm == "NULL"} {
+      error "spare_cells: no pin $port"
+    }
+    set box [$bterm getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "spare_cells: pin $port counted as logic"
+  }
+}
+
 # Spread count spots over sorted positions, so that the farthest one is as near as can be
 # The spots cover the positions in stretches of equal reach, so that none lands in a
 # stretch that holds no logic.

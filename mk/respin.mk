@@ -7,7 +7,7 @@ RESPIN_SRC_DESIGN := $(RESPIN_SRC)/design.json
 RESPIN_DESIGN := $(RESPIN_DIR)/design.json
 RESPIN_RTL_FILES = $(RTL_FILES:%=$(RESPIN_SRC)/%)
 RESPIN_SYNTH_DIR := $(RESPIN_DIR)/synth
-RESPIN_CLOCK_GATES := 128
+RESPIN_CLOCK_GATES := 139
 RESPIN_NETLIST := $(RESPIN_SYNTH_DIR)/$(TOP).v
 
 .PHONY: respin-source
@@ -41,9 +41,17 @@ $(RESPIN_DESIGN): $(RESPIN_SRC_DESIGN) mk/respin.mk
 RESPIN_FLOW_WORK := $(CURDIR)/$(RESPIN_DIR)/flow
 RESPIN_RESULTS = $(RESPIN_FLOW_WORK)/results/asap7/$(TOP)/base
 RESPIN_LOGS = $(RESPIN_FLOW_WORK)/logs/asap7/$(TOP)/base
+
+# The gated tree of p30-4 came out 21.0 ps faster than 1.1's at the port registers
+# at SS (11.7 ps at FF), so 3.0 takes 2.0's delay buffer below the clk port again.
+# The clock root's buffers sit at the clk pin, 47 um from the nearest spare group
+# of p30-5, so the spare step counts that pin as logic to reach.
+RESPIN_CLOCK_ROOT_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
+RESPIN_FLOW_SETTINGS = $(subst CLOCK_ROOT_DELAY_CELL=$(SPARE_CLOCK_ROOT_DELAY_CELL),CLOCK_ROOT_DELAY_CELL=$(RESPIN_CLOCK_ROOT_DELAY_CELL),$(SPARE_FLOW_SETTINGS)) \
+	SPARE_PORT_POINTS=clk
 RESPIN_LAYOUT = FLOW_WORK=$(RESPIN_FLOW_WORK) FLOW_NETLIST=$(CURDIR)/$(RESPIN_NETLIST) \
 	FLOW_SDC=$(CURDIR)/$(RESPIN_SYNTH_DIR)/$(TOP).sdc FLOW_STAMP=respin_flow_ FUNC_SDC=$(GRADE_FUNC_SDC) \
-	FLOW_SETTINGS="$(SPARE_FLOW_SETTINGS)" \
+	FLOW_SETTINGS="$(RESPIN_FLOW_SETTINGS)" \
 	FLOW_EXTRA_SCRIPTS="flow/correlated_rc.tcl flow/post_cts_grade.tcl" FLOW_PLACE_SCRIPTS="flow/spare_cells.tcl flow/floorplan.tcl" \
 	CHECK_DIR=$(RESPIN_DIR)/checks VIEWS_DIR=$(CURDIR)/$(RESPIN_DIR)/views
 
@@ -114,3 +122,10 @@ respin-clocks-placed: respin-cts
 	$(MAKE) --no-print-directory check-clocks $(RESPIN_LAYOUT) CHECK_DIR=$(RESPIN_DIR)/checks_cts FINAL_DEF=$(RESPIN_CTS_DEF) \
 		FINAL_SPEF=estimate CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
 		CLOCK_LIMITS="skew=100 branch_offset=48"
+
+# Picture of the release 3.0 layout with the 120 new clock gates marked
+.PHONY: respin-picture
+
+respin-picture:
+	QT_QPA_PLATFORM=offscreen $(CHECK_ENV) PICTURE_DEF=$(RESPIN_FLOW_WORK)/results/final.def PICTURE_DIR=$(RESPIN_DIR)/pictures \
+		MARK_PATTERN='*.u_[efmrs]*_gate.u_cell' MARK_IMAGE=gates.png $(VIEWER) -no_splash -exit scripts/eco_picture.tcl

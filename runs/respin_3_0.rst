@@ -146,3 +146,141 @@ With the port registers' mean held and a reference 12 ps above 2.2's, the
 check failed as it should (``make check-clocks-port-case``)::
 
    check_clocks: FAIL port register mean 290.1 ps, -12.0 ps from the reference layout's 302.1 ps: over 10 ps
+
+p30-1: every planned gate
+-------------------------
+
+The first 3.0 copy had all four levers of the plan: a gate for each request
+queue entry and each SRAM, and gates for the grant FIFO entries and the
+modify and result registers, 120 new gates in all, each from the ungated
+clock. Synthesis at 1000 ps gave 35,866 logic cells with the 128 gates kept.
+The grade's flow with 2.1's spare step took about five minutes to the final
+DEF. After the tree, on placement estimates (``make respin-clocks-placed``),
+the port registers' mean was 287.0 ps at SS and 166.7 ps at FF (0.0 and -2.6
+ps from 1.1's), skew 29.6 ps, every gate's branch within 12.7 ps of the
+ungated registers, and the SRAM clock pins -2.5 to +3.9 ps from the
+registers' mean. The ECO stage read +54.0 ps of setup at SS and +10.7 ps of
+hold at FF, and needed no repair.
+
+Sign-off's power check::
+
+   figures: power_mw=74.782 internal_power_mw=24.003 switching_power_mw=9.73 leakage_power_mw=1.0484
+            clock_power_mw=3.1183 sequential_power_mw=5.3265 combinational_power_mw=8.2941 macro_power_mw=58.043
+
+The SRAMs met their goal (3.36 mW less than 2.2), and each SRAM's clock now
+runs exactly in the cycles of its chip enable. The standard cells drew
+16.739 mW, 0.36 mW over the goal. Each lever gained, its group and its gates
+against the same group of 2.2: queue entries -2.73 mW, SRAMs -3.34 mW, grant
+FIFO entries -0.59 mW, modify and result registers -0.87 mW. The clock tree
+fell from 4.00 to 2.83 mW, but the part that runs in every cycle rose from 92
+buffers and 0.91 mW to 212 buffers and 1.68 mW, since it now reaches 128 gate
+clock pins spread over the banks.
+
+This copy wrote each queue and FIFO entry into the old arrays from its own
+gated process. Read that way the arrays are memories with several write
+clocks, and sign-off's mutant check could not prove a survivor: "the design
+has a cell that cannot be modelled, $mem_v2". The mutants still met the bars
+(28 of 30, 17 of 20), with test-pin and load-condition mutants left as
+survivors. The next copy declares each entry's register inside its generate
+block, so the entries and FIFO entries are named ``g_queue[i].entry`` and
+``g_fifo[i].entry``.
+
+p30-1a: entry and SRAM gates only
+---------------------------------
+
+The same flow on a copy with only the first two levers, to judge the third:
+power_mw 76.723, ``macro_power_mw`` 58.032, standard cells 18.691 mW. The
+grant FIFO and modify and result gates together save 1.95 mW of
+standard-cell power, their own gates and clock branches included, so both
+are kept.
+
+p30-2: entries declared in their generate blocks
+------------------------------------------------
+
+Power 74.540 mW, ``macro_power_mw`` 58.031, standard cells 16.510 mW, still
+0.13 mW over the goal. The ECO stage read +57.6 ps of setup and +10.6 ps of
+hold. On this copy the mutant check proved one survivor equivalent and set
+four aside by rule (a gate's test pin held low, and the result, modify and
+FIFO load conditions held high, which show only when ``scan_en`` opens a
+gate): 29 of 30 and 19 of 20. Coverage stayed at 100% of lines, and 158 of
+163 branches (96.9%): the five missed branches are the no-load arms of the
+gated registers, which a gate that opens only for a load never reaches.
+
+p30-3: data held still, taken out again
+---------------------------------------
+
+The fourth lever of the plan gave an idle bank zeros from the request
+crossbar and let an idle hash unit hash zeros. Synthesis produced a netlist
+identical to p30-2's (``cmp`` on the two netlists), and sign-off gave the
+same figures to every digit: a bank uses its crossbar operation only with
+``enqueue_valid``, which implies ``bank_request``, and a hash unit loads only
+with ``lock_valid``, so synthesis takes both masks as don't-cares. The patch
+was dropped.
+
+p30-4: the request port entries gated
+-------------------------------------
+
+The request port registers are the largest ungated group: two entries of 56
+bits in each of the four ports, 448 flip-flops that load whenever ready is
+high and the write pointer is theirs, so each entry loads in about half the
+cycles. A gate for each entry, with that registered condition as its enable,
+took the standard cells to 16.339 mW (power_mw 74.423, ``macro_power_mw``
+58.084), 0.041 mW under the goal. Setup at the ECO stage was +63.8 ps, hold
++10.3 ps.
+
+The routed layout failed the clock check at the port registers::
+
+   check_clocks: FAIL port register mean 266.0 ps, -21.0 ps from the reference layout's 287.0 ps: over 10 ps
+   check_clocks: FAIL port register mean 157.6 ps, -11.7 ps from the reference layout's 169.3 ps: over 10 ps
+
+The tree builder balanced this netlist's 136 gates with a shorter trunk, and
+every register's mean moved with it (-18.3 ps at SS). Release 2.0 met the
+same case with one LVT buffer below the ``clk`` port, which delayed its
+tree by about 13 ps at SS, and 3.0 takes it too
+(``RESPIN_CLOCK_ROOT_DELAY_CELL``).
+
+p30-5: the configuration registers gated, a delay buffer below clk
+------------------------------------------------------------------
+
+Three more gates in the configuration unit: the pending write (36 flops,
+enabled by the drain write), the reply word (32 flops, enabled in reset and
+by the register decode's loads, without the grant crossbar's late take,
+which only clears the valid flag) and the four error counters (64 flops,
+enabled in reset, by a counter write and while an increment waits). The
+clock root takes one ``BUFx4f_ASAP7_75t_L``. Sign-off's power check::
+
+   figures: power_mw=73.678 internal_power_mw=23.343 switching_power_mw=9.2862 leakage_power_mw=1.0481
+            clock_power_mw=2.8406 sequential_power_mw=4.8723 combinational_power_mw=8.037 macro_power_mw=57.928
+
+Standard cells 15.750 mW, 0.630 mW under the goal, and the SRAMs 3.470 mW
+below 2.2's. The port and configuration gates together gave 0.76 mW, more
+than their flops' own clock power, because 580 flop sinks left the part of
+the tree that runs in every cycle. The clock check passed on the routed
+layout: port registers -7.4 ps at SS and -3.1 ps at FF from 1.1's, every
+register's mean -7.8 and -1.6 ps, gating setup slack 158.1 ps at SS and hold
+slack 93.2 ps at FF. The ECO stage read +50.4 ps of setup and repaired hold
+from +10.0 to +15.8 ps. Mutants 30 of 30 and 20 of 20, coverage 100% of lines
+and 152 of 160 branches (95%).
+
+The view comparison against 2.2 found every pin equal and the Liberty port
+arcs moved far beyond 10 ps::
+
+   compare_views: FAIL 1528 port arc tables, largest move -123.35 ps in scan_out[3] / clk / rising_edge / cell_fall, over 10.0 ps
+
+The arcs follow the paths between the pins and the port registers, which a
+new placement lays out anew. The median move was 20.1 ps at SS and 10.3 ps
+at FF, and 1,100 of the 1,528 tables moved by more than 10 ps at SS. The same
+netlist laid out again, 2.1 against 2.0, had moved 945 of them by more than
+10 ps at SS (largest 75.1 ps).
+
+io-1: the port paths placed as in 2.2 (not kept)
+------------------------------------------------
+
+Before detailed placement, 955 port registers and port buffers were put at
+their places in the 2.2 final DEF (17 clashed with a spare group or had no
+match), and the clock root took the RVT ``BUFx4f`` to bring the port
+registers' clock nearer 2.2's. The arcs moved further: 1,214 tables over 10
+ps at SS, median 29.4 ps, largest +162.8 ps, because the logic between the
+port registers and the rest of the design no longer sat next to them, and the
+ECO stage's setup slack fell to +4.4 ps. The attempt was dropped and the bound
+on the port arcs stays open.

@@ -11,17 +11,21 @@ from unit_cells import UNITS, PORT_UNITS, read_netlist, unit_of
 
 # Register groups by instance name, first match wins
 REGISTER_GROUPS = [
-    ("request queue entries", r"^g_bank\[\d+\]\.u_bank\.queue_entry\["),
-    ("grant FIFO entries", r"^g_bank\[\d+\]\.u_bank\.fifo_entry\["),
+    ("request queue entries", r"^g_bank\[\d+\]\.u_bank\.(queue_entry\[|g_queue\[\d+\]\.entry\b)"),
+    ("grant FIFO entries", r"^g_bank\[\d+\]\.u_bank\.(fifo_entry\[|g_fifo\[\d+\]\.entry\b)"),
     ("modify and result registers", r"^g_bank\[\d+\]\.u_bank\.(modify_op|forward_select|result_entry|result_index)\b"),
+    ("request port entries", r"^g_port\[\d+\]\.u_port\.(entry_data\[|g_entry\[\d+\]\.data\b)"),
+    ("configuration registers", r"^u_config\."),
     ("spare cells", r"^spare_"),
     ("other registers", r""),
 ]
-GROUP_ORDER = [name for name, _ in REGISTER_GROUPS[:3]] + [
+GROUP_ORDER = [name for name, _ in REGISTER_GROUPS[:5]] + [
     "other registers", "clock tree buffers", "clock gates", "logic and repair buffers", "spare cells", "SRAMs"]
 GATE_KINDS = [
     ("bank gates", r"\.u_clock_gate\."),
-    ("queue entry gates", r"\.u_entry_gate\."),
+    ("queue entry gates", r"\.u_bank\.g_queue\[\d+\]\.u_entry_gate\."),
+    ("port entry gates", r"\.u_port\.g_entry\[\d+\]\.u_entry_gate\."),
+    ("configuration gates", r"^u_config\.u_\w+_gate\."),
     ("SRAM gates", r"\.u_sram_gate\."),
     ("grant FIFO entry gates", r"\.u_fifo_gate\."),
     ("modify and result register gates", r"\.u_(modify|result)_gate\."),
@@ -34,6 +38,8 @@ LEVERS = [
     ("SRAMs", "SRAM gates"),
     ("grant FIFO entries", "grant FIFO entry gates"),
     ("modify and result registers", "modify and result register gates"),
+    ("request port entries", "port entry gates"),
+    ("configuration registers", "configuration gates"),
 ]
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
@@ -166,7 +172,7 @@ def breakdown(run, netlist):
             kind = unit_of(name, GATE_KINDS)
             groups[kind] += total * 1e3
             counts[kind] += 1
-    table_total = sum(groups.values())
+    table_total = sum(row[5] for row in rows) * 1e3
     macro_added = figures["macro_power_mw"] - groups["SRAMs"]
     if abs(table_total + macro_added - figures["power_mw"]) > 0.05:
         fail(f"the table sums to {table_total:.3f} mW, {macro_added:.3f} mW added to the SRAMs, "

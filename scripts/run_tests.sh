@@ -64,15 +64,18 @@ signoff_step() {
 
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
-# Releases 1.1 and 2.2: the patched benches, coverage and mutants on the patched
-# copies, side by side
+# Releases 1.1, 2.2 and 3.0: the patched benches, coverage and mutants on the
+# patched copies, side by side. The 3.0 check runs on beside synthesis and placement.
 rm -f build/test/*.status
 step eco_source make eco-source
 step metal_source make metal-source
+step respin_source make respin-source
 config=signoff/olm_slice_1_1.toml
 begin eco_function signoff_step build/signoff/ci_eco_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice_2_2.toml
 begin metal_function signoff_step build/signoff/ci_metal_function --only lock,design,bench,coverage,mutants
+config=signoff/olm_slice_3_0.toml
+begin respin_function signoff_step build/signoff/ci_respin_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice.toml
 step metal_bench_case make metal-bench-case
 finish eco_function
@@ -105,6 +108,10 @@ step spare_floorplan_case make spare-check-floorplan-case
 
 # Release 2.2: the 2.2 copy's synthesis at 1000 ps
 step metal_synthesis make metal-synth
+
+# Release 3.0: the 3.0 copy's synthesis at 1000 ps, with its 139 clock gates kept
+step respin_synthesis make respin-synth
+finish respin_function
 
 echo
 for name in "${failures[@]}"; do

@@ -9,11 +9,11 @@ import sys
 # Units by register name, first match wins. A bank's request queue, grant FIFO and
 # modify step are split out because they set its size.
 UNITS = [
-    ("bank request queues", r"^g_bank\[\d+\]\.u_bank\.queue_"),
-    ("bank grant FIFOs", r"^g_bank\[\d+\]\.u_bank\.(fifo_|done_due)"),
+    ("bank request queues", r"^g_bank\[\d+\]\.u_bank\.(queue_|g_queue\[)"),
+    ("bank grant FIFOs", r"^g_bank\[\d+\]\.u_bank\.(fifo_|done_due|g_fifo\[)"),
     ("bank modify steps", r"^g_bank\[\d+\]\.u_bank\.(modify_|result_|forward_|write_due)"),
     ("bank SRAMs", r"^g_bank\[\d+\]\.u_bank\.u_sram\."),
-    ("bank clock gates and enables", r"^g_bank\[\d+\]\.u_bank\.u_clock_gate\."),
+    ("bank clock gates and enables", r"^g_bank\[\d+\]\.u_bank\.u_(clock|sram|modify|result)_gate\."),
     ("bank clear, live count and events", r"^g_bank\[\d+\]\.u_bank\."),
     ("request ports", r"^g_port\[\d+\]\."),
     ("hash units", r"^g_hash\[\d+\]\."),
