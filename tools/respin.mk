@@ -11,6 +11,11 @@ $(RESPIN_NETLIST): $(KIT_DONE) $(call stamp,respin_synth,$(GRADE_FUNC_SDC) tools
 		SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
 		gatesyn --run-record $(RESPIN_SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(RESPIN_SYNTH_DIR)/synth.log
 	set -o pipefail; python3 scripts/cell_report.py --max-slvt 28 $@ | tee $(RESPIN_SYNTH_DIR)/cell_report.txt
+	@gates=$$(grep -c "^ *ICG[A-Za-z0-9_]* " $@); \
+	if [ "$$gates" -ne $(RESPIN_CLOCK_GATES) ]; then \
+	  echo "synth: FAIL $$gates clock gates in $@, $(RESPIN_CLOCK_GATES) expected"; rm -f $@; exit 1; \
+	fi; \
+	echo "synth: $$gates clock gates in the netlist, as expected"
 
 $(BUILD)/stamps/respin_synth.sha: $(RESPIN_DESIGN) $(GRADE_FUNC_SDC) $(GRADE_SYNTH_SETTINGS)
 
