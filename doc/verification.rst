@@ -581,6 +581,61 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        with a write error and failed every later step that read its netlist
        (``CI_MIN_FREE_GB=100000``, and a value that is not a number)
 
+Release 3.0
+-----------
+
+Release 3.0 changes the RTL and leaves the function alone but for the REVISION
+value, so its bench is the 2.2 bench with 0x0300 for 0x0202, in
+``eco/release_3_0/1_revision.patch``, and the reference model the same
+(Liger-OLM interface, section Revision). The clock gates add no case to the
+bench, which stays locked. Every gated register keeps its own load condition,
+so a gate that is held open changes no value, and one that is held shut loses
+a load that the twelve runs see at the ports. The runs stay within their 40
+seconds, although the gated clocks make the simulation of the RTL about 70%
+slower.
+
+The figures below come from sign-off's function checks on the 3.0 copy
+(``signoff run signoff/olm_slice_3_0.toml --only coverage,mutants`` and the
+whole run of the 3.0 layout, Release 3.0 runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p30-5, function checks
+     - p30-5, whole sign-off run
+   * - Lines covered
+     - 100% of 379
+     - 100% of 379
+   * - Branches covered
+     - 152 of 160 (95%)
+     - 152 of 160 (95%)
+   * - Mutants caught, all modules
+     - 30 of 30, one more proved equivalent, one set aside
+     - 30 of 30, one more proved equivalent, one set aside
+   * - Mutants caught, control logic
+     - 20 of 20, one more proved equivalent, three set aside
+     - 19 of 20, three set aside
+   * - Throughput, release to grant
+     - 3.13 operations a cycle, 5 cycles
+     - the same
+
+The eight branches not covered are the arms of the gated registers' load
+conditions that no clock edge reaches: a gate opens only in a cycle that loads,
+so the arm that keeps the value never runs. The mutants set aside by rule are
+a gate's test pin held low and the load conditions of the result, modify and
+FIFO registers held high, each of which shows only when ``scan_en`` opens a
+gate. The survivor of the whole run is the request crossbar's round-robin
+mutant that earlier releases also left (first loop's condition stuck at 1),
+which changes the choice only when no port requests the bank.
+
+Five mutants of the new enables were also made by hand on copies of the 3.0
+RTL, since the draws had picked none of them, and run through the bench:
+the entry gate without its shift term (10 of 12 runs failed), the shift term
+with ``> i + 2`` (10 of 12), the write slot replaced by the count (11 of 12),
+the FIFO gate without ``done_due`` (11 of 12) and the SRAM gate without
+``init_write`` (4 of 12: config, errors, reset and model_cases).
+
 Known weaknesses
 ----------------
 
@@ -630,6 +685,12 @@ reasoning, and are not fixed:
   the reset (run fix22-1). The proofs cover the function of the edited netlist,
   but not the timing character of a tapped net, which only the changed-path
   timing shows.
+* In release 3.0 a gated register's arm that keeps its value is never run, so
+  a fault there is seen only through the gate's enable. Five hand-made mutants
+  of the enables failed the bench, but the sign-off draws picked none.
+* The Liberty port arcs of release 3.0 move by up to 123 ps against 2.2's,
+  because its layout is new. The view comparison's 10 ps bound fails and is
+  open; the pins, their order and the port registers' clock are held.
 * The request crossbar's round-robin survivor is shown invisible at the ports by
   an exhaustive comparison of the written choice, not by a proof of the mutated
   netlist, and sign-off does not say which loop iteration it forced.

@@ -62,8 +62,10 @@ if {[info exists ::env(SPARE_PORT_POINTS)]} {
       error "spare_cells: no pin $port"
     }
     set box [$bterm getBBox]
-    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    puts "spare_cells: pin $port counted as logic"
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $::floorplan::core_x0), $::floorplan::core_x1 - 0.5)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $::floorplan::core_y0), $::floorplan::core_y1 - 0.5)}]
+    lappend logic [list $x $y]
+    puts [format "spare_cells: pin %s counted as logic at %.2f %.2f" $port $x $y]
   }
 }
 

@@ -128,4 +128,4 @@ respin-clocks-placed: respin-cts
 
 respin-picture:
 	QT_QPA_PLATFORM=offscreen $(CHECK_ENV) PICTURE_DEF=$(RESPIN_FLOW_WORK)/results/final.def PICTURE_DIR=$(RESPIN_DIR)/pictures \
-		MARK_PATTERN='*.u_[efmrs]*_gate.u_cell' MARK_IMAGE=gates.png $(VIEWER) -no_splash -exit scripts/eco_picture.tcl
+		MARK_PATTERN='*.u_[efmrs]*_gate.u_cell *.u_pending_gate.u_cell *.u_count_gate.u_cell' MARK_IMAGE=gates.png $(VIEWER) -no_splash -exit scripts/eco_picture.tcl

@@ -284,3 +284,45 @@ ps at SS, median 29.4 ps, largest +162.8 ps, because the logic between the
 port registers and the rest of the design no longer sat next to them, and the
 ECO stage's setup slack fell to +4.4 ps. The attempt was dropped and the bound
 on the port arcs stays open.
+
+p30-6: the clock pin counted by the spare step
+----------------------------------------------
+
+The spare report of p30-5 failed on two cells::
+
+   reach: worst 47.277 um from clock_root_delay5175 (BUFx4f_ASAP7_75t_L) to group 28, 99th percentile 19.305 um, over 45427 logic cells and 48 complete groups (limit 25 um)
+   FAIL: 2 logic cells lie farther than 25 um from a complete group
+
+The tree's root buffers sit at the ``clk`` pin on the north edge, and are
+placed after the spare step. The spare step spreads three groups over the
+heights of the logic in the spine north of the band, and in 2.1 some of that
+logic lay at the edge, so group 28 went to y = 204.8 um. In 3.0 the highest
+logic there was at 158.8 um. The spare step now counts the ``clk`` pin as
+logic (``SPARE_PORT_POINTS=clk``, 3.0 only), clamped into the core, and group
+28 went to y = 204.7 um. The first try took the pin's own place, above the
+core, which the column's filter dropped, and changed nothing.
+
+The whole sign-off run with ``--record``::
+
+   goals cell_power_mw 15.715 (at most 16.38)
+   goals macro_power_mw 57.934 (at most 59.39)
+   figures: ... power_mw=73.649 period_ns=1 setup_slack_ns=0.06682 hold_slack_ns=0.015472 ...
+   SIGNOFF PASS olm_slice_3_0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +66.8 ps at SS, hold +15.5 ps at FF, static IR drop 0.58% (VDD) and
+0.54% (VSS), mutants 30 of 30 and 20 of 20 (one more proved equivalent in
+each, one and three set aside). The project's own checks all passed but the
+view comparison: clocks (port registers -8.0 ps at SS and -6.0 ps at FF from
+1.1's, every register -7.1 and -2.5 ps, skew 29.2 ps, gating setup slack
+124.0 ps and hold slack 87.8 ps), scan shift, four-state reset, M7 groups, cell
+report (44,810 logic cells, SLVT 4.41%, none removed or banned), floorplan,
+SRAM margins (launched +66.8 ps, captured +164.7 ps), the spare report (48 of
+48 groups, worst reach 22.8 um from ``hold6146``, 99th percentile 19.3 um) and
+the views read back in 13 sessions. The flow's figures: +51.2 ps setup and
++15.5 ps hold at the ECO stage, 36 tracks of global route overflow (tightest
+108%), no router violation, 1,131 hold buffers added by the ECO stage.
+
+The view comparison kept every one of the 417 pins and failed the port arcs,
+as in p30-5::
+
+   compare_views: FAIL 1528 port arc tables, largest move -131.43 ps in scan_out[3] / clk / rising_edge / cell_fall, over 10.0 ps

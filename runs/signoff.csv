@@ -84,3 +84,21 @@ olm_slice_2_2,setup_slack_ns,0.046979
 olm_slice_2_2,synth_cells,36077
 olm_slice_2_2,timed_endpoints,31636
 olm_slice_2_2,wire_length_um,440838
+olm_slice_3_0,bench_new_flows_per_cycle,0.588
+olm_slice_3_0,bench_ops_per_cycle,3.13
+olm_slice_3_0,bench_release_grant_cycles,5
+olm_slice_3_0,bench_turnover_ops_per_cycle,3.07
+olm_slice_3_0,cell_area_um2,5921.49
+olm_slice_3_0,cell_power_mw,15.7152
+olm_slice_3_0,core_area_um2,29760.7
+olm_slice_3_0,die_area_um2,30521.2
+olm_slice_3_0,die_aspect,1.39416
+olm_slice_3_0,excepted_endpoints,0
+olm_slice_3_0,exceptions,2
+olm_slice_3_0,hold_slack_ns,0.015472
+olm_slice_3_0,period_ns,1
+olm_slice_3_0,power_mw,73.6489
+olm_slice_3_0,setup_slack_ns,0.06682
+olm_slice_3_0,synth_cells,36474
+olm_slice_3_0,timed_endpoints,31898
+olm_slice_3_0,wire_length_um,467131

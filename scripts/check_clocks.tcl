@@ -198,7 +198,7 @@ if {$scope ni {all ports}} {
 proc compare_mean {what value reference held} {
   global limits
   if {![string is double -strict $reference]} {
-    fail "reference $what mean '$reference' is not a number"
+    fail [string map {"  " " "} "reference $what mean '$reference' is not a number"]
     return
   }
   set shift [expr {$value - $reference}]

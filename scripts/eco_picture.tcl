@@ -8,14 +8,22 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Mark each cell of the functional patch, or those named by MARK_PATTERN, on M2,
+# Mark each cell of the functional patch, or those named by the patterns in MARK_PATTERN, on M2,
 # since a cell is too small to see here
 set pattern [expr {[info exists ::env(MARK_PATTERN)] ? $::env(MARK_PATTERN) : "eco_*"}]
 set image [expr {[info exists ::env(MARK_IMAGE)] ? $::env(MARK_IMAGE) : "eco_cells.png"}]
 set marked 0
 set margin [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![string match $pattern [$inst getName]]} {
+  set name [$inst getName]
+  set matched 0
+  foreach glob $pattern {
+    if {[string match $glob $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} {
     continue
   }
   set box [$inst getBBox]
