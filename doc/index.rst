@@ -19,3 +19,4 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    release_2_0
    release_2_1
    release_2_2
+   release_3_0

@@ -701,6 +701,64 @@ runs):
      - 22.1 um
      - 18.8 um
 
+Release 3.0, the grade's power respin
+-------------------------------------
+
+Release 3.0 is a new layout of the grade with clock gates in the RTL
+(*Liger-OLM release 3.0*). It keeps the function of release 2.2 but for the
+REVISION value, which reads 0x0300, and it keeps the abstract: the pins, their
+order, the outline, the M7 groups and the supply pins are 2.2's, so you can
+put it in the place of 2.2 without a change at the block's boundary. Its views
+are written to ``build/respin/views`` and read back as 2.2's are, with the
+spare report (``olm_slice_spares.txt``). Figures below are from the layout of
+run p30-6 and its sign-off run (Release 3.0 runs).
+
+.. image:: ../runs/olm_slice_3_0_gates.png
+   :width: 600
+
+The picture marks the 131 new clock gates in red on the 3.0 layout, each
+beside the registers or the SRAM that it clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View or figure
+     - Change from release 2.2
+   * - Function
+     - A read of 0x08 replies CONFIG 0x0300 where 2.2 replies 0x0202. Nothing
+       else changes: release to grant stays 5 cycles and the sustained rate
+       3.13 operations a cycle.
+   * - Pins and LEF
+     - None. ``make compare-views`` finds all 417 pin shapes equal to 2.2's.
+   * - Netlist
+     - New: 44,810 logic cells, 139 clock gates (8 bank gates and 131 new
+       ones), 48 complete spare groups with 768 cells.
+   * - Scan chains
+     - Eight chains of 910 or 911 flip-flops as before, restitched by
+       location. Every gate opens with ``scan_en``.
+   * - Liberty
+     - Every arc moved, since the paths between the pins and the port
+       registers are laid out anew: up to 131.4 ps at SS, 65.8 ps at FF.
+       Time the chip with 3.0's own views. The bound of 10 ps against 2.2's
+       is not met and is open.
+   * - Mean register clock arrival
+     - Port registers 279.0 ps at SS and 163.3 ps at FF, -8.0 and -6.0 ps
+       from release 1.1's. Every register 278.8 and 162.9 ps, -7.1 and -2.5
+       ps from 1.1's. A chip balanced to 1.1 or 2.2 takes 3.0 within 10 ps
+       at the port registers.
+   * - Power at TT, workload activity
+     - 73.65 mW against 83.24 mW: standard cells 15.72 mW (21.84 mW in
+       2.2), SRAMs 57.93 mW (61.40 mW), clock tree 2.84 mW (4.03 mW),
+       standard cells' leakage 23.3 uW. Four slices save 38.4 mW.
+   * - Static IR drop
+     - 0.58% (VDD) and 0.54% (VSS), against 0.69%.
+   * - SRAM margins at SS
+     - Launched +66.8 ps, captured +164.7 ps (2.2: +56.7 and +190.0 ps).
+   * - Spare groups
+     - 48 complete, worst reach 22.8 um from any logic cell, 99th percentile
+       19.3 um. None is used yet.
+
 Hand-off views
 --------------
 

@@ -40,15 +40,15 @@ the first 3.0 layout, and are never raised:
    * - standard-cell power, ``power_mw - macro_power_mw``
      - 21.842 mW
      - at most 16.38 mW (75%)
-     - RESULT_CELLS
+     - 15.715 mW (72%)
    * - SRAM power, ``macro_power_mw``
      - 61.398 mW
      - at most 59.39 mW (2.0 mW less)
-     - RESULT_MACRO
+     - 57.934 mW (3.464 mW less)
    * - ``power_mw``
      - 83.24 mW
      - reported
-     - RESULT_TOTAL
+     - 73.649 mW (9.591 mW less)
 
 
 Clock gates
@@ -204,7 +204,122 @@ release, 3.0 with these project checks on top of sign-off:
 Results
 -------
 
-RESULTS_TABLE
+The figures come from run p30-6, the layout of commit 9f80f91 and its whole
+sign-off run (SIGNOFF PASS, Release 3.0 runs), and the 2.2 power figures from
+run power-2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.2
+     - Release 3.0
+     - Goal
+   * - setup at SS, hold at FF, 1000 ps
+     - +47.0 ps, +11.1 ps
+     - +66.8 ps, +15.5 ps
+     - at least 0
+   * - release to next grant, throughput
+     - 5 cycles, 3.13
+     - 5 cycles, 3.13
+     - 5 cycles, at least 3.0
+   * - port registers' mean clock arrival against 1.1's, SS and FF
+     - +3.1 ps, +3.2 ps
+     - -8.0 ps, -6.0 ps
+     - within 10 ps
+   * - every register's mean clock arrival against 1.1's, SS and FF
+     - +6.1 ps, +5.6 ps
+     - -7.1 ps, -2.5 ps
+     - reported
+   * - Liberty port arcs against 2.2's
+     -
+     - up to 131.4 ps at SS, 1,020 of 1,528 tables over 10 ps (713 at FF)
+     - within 10 ps, not met
+   * - spare groups, worst reach
+     - 45 complete, 22.1 um
+     - 48 complete, 22.8 um
+     - 48, at most 25 um
+   * - static IR drop, SLVT share, removed cells
+     - 0.69%, 1.29%, none
+     - 0.58%, 4.41%, none
+     - at most 3%, at most 28%, none
+   * - logic cells in the final netlist
+     - 40,849
+     - 44,810
+     -
+
+Power by register group, at TT on the bench's workload, from the same power
+check on both layouts (``make respin-power-table``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 2.2 (mW)
+     - Release 3.0 (mW)
+     - Change (mW)
+   * - request queue entries and their gates
+     - 4.231
+     - 1.487
+     - -2.744
+   * - SRAMs and their gates
+     - 61.398
+     - 57.953
+     - -3.444
+   * - grant FIFO entries and their gates
+     - 0.780
+     - 0.189
+     - -0.591
+   * - modify and result registers and their gates
+     - 2.119
+     - 1.268
+     - -0.851
+   * - request port entries and their gates
+     - 0.698
+     - 0.459
+     - -0.239
+   * - configuration registers and their gates
+     - 0.338
+     - 0.183
+     - -0.155
+   * - other registers, bank gates included
+     - 1.367
+     - 1.506
+     - +0.139
+   * - clock tree buffers
+     - 4.001
+     - 2.479
+     - -1.523
+   * - logic and repair buffers
+     - 8.191
+     - 8.007
+     - -0.183
+   * - spare cells
+     - 0.118
+     - 0.118
+     - 0
+   * - total
+     - 83.240
+     - 73.649
+     - -9.591
+
+The clock tree lost 1.52 mW although it now reaches 139 gates: the buffers
+below the gates run only with their enables, while the part that runs in
+every cycle grew. Each SRAM's clock now runs exactly in the cycles of its
+chip enable (0.72 to 0.81), against 0.90 to 0.93 in 2.2. Each group was kept
+because the power check showed its gain (runs p30-1, p30-1a, p30-4 and
+p30-5).
+
+The view comparison's bound on the Liberty port arcs is not met. The pins
+and the abstract are unchanged and the port registers' clock is within 10 ps
+of 1.1's, but the arcs follow the paths between the pins and the port
+registers, which the new placement lays out anew: the median move was 15.9
+ps at SS and 9.1 ps at FF. The same netlist laid out again, release 2.1 against 2.0, moved
+945 of the 1,528 tables by more than 10 ps, and an attempt to place the port
+paths as in 2.2 moved them further (run io-1). Until this is resolved, you
+must time the chip with release 3.0's own Liberty views, not with 2.2's.
 
 
 What stays the same

@@ -295,6 +295,83 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 27 nets routed alone, 0 violations
      - 0
      - 5,707
+   * - p30-1
+     - release 3.0 with the four planned gate groups (35,866 cells at synthesis,
+       128 gates)
+     - final, GDS, power check (standard cells 16.739 mW, 0.36 mW over the goal)
+     - +54.0 (ECO stage)
+     - 0
+     - +10.7 (ECO stage)
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-1a
+     - p30-1 with the entry and SRAM gates only
+     - final, GDS, power check (18.691 mW): the FIFO and modify gates save 1.95 mW
+     - +51.7 (ECO stage)
+     - 0
+     - +16.5 (ECO stage, repaired)
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-2
+     - entries declared in their generate blocks
+     - final, GDS, power check (16.510 mW)
+     - +57.6 (ECO stage)
+     - 0
+     - +10.6 (ECO stage)
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-3
+     - p30-2 with held data (zeros into idle queues and hash units)
+     - synthesis gave p30-2's netlist; power check the same to every digit; dropped
+     - +57.6
+     - 0
+     - +10.6
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-4
+     - p30-2 with the request port entries gated (136 gates)
+     - final, GDS, power check (16.339 mW), clock check FAIL (port registers
+       -21.0 ps at SS)
+     - +63.8 (ECO stage)
+     - 0
+     - +10.3 (ECO stage)
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-5
+     - p30-4 with the configuration gates (139 gates), one BUFx4f below clk
+     - final, GDS, views, whole sign-off run with ``--record`` (PASS), own checks
+       (spare report FAIL at the clock root, view comparison FAIL on port arcs)
+     - +50.6 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - io-1
+     - p30-5 with the port paths placed as in 2.2 and an RVT root buffer
+     - final, GDS, views; port arcs moved further (1,214 tables over 10 ps); dropped
+     - +4.4 (ECO stage)
+     - 0
+     - +17.2 (ECO stage, repaired)
+     - not recorded
+     - not run
+     - not recorded
+   * - p30-6
+     - p30-5 with the clk pin counted by the spare step (44,810 logic cells in
+       the final netlist)
+     - final, GDS, views, whole sign-off run with ``--record`` (PASS), own checks
+       (all PASS but the view comparison's port arcs)
+     - +66.8 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 36 tracks, tightest 108%
+     - 0
+     - 5,922
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -351,3 +428,4 @@ Records
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
+* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1): `Release 3.0 runs <respin_3_0.rst>`_.

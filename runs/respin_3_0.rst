@@ -326,3 +326,6 @@ The view comparison kept every one of the 417 pins and failed the port arcs,
 as in p30-5::
 
    compare_views: FAIL 1528 port arc tables, largest move -131.43 ps in scan_out[3] / clk / rising_edge / cell_fall, over 10.0 ps
+
+1,020 tables moved by more than 10 ps at SS, 837 at TT and 713 at FF, with
+median moves of 15.9, 10.9 and 9.1 ps.
