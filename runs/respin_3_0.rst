@@ -329,3 +329,67 @@ as in p30-5::
 
 1,020 tables moved by more than 10 ps at SS, 837 at TT and 713 at FF, with
 median moves of 15.9, 10.9 and 9.1 ps.
+
+DRC draws on the 3.0 layout
+---------------------------
+
+Besides the release draw of the sign-off run (63 windows), twelve more draws
+ran on the p30-6 layout, each with its own seed and output folder, four at a
+time (``make respin-drc-draws``, seeds 2 to 13, beside the release run). Every
+draw passed with no judged violation, 1,289 to 1,530 s each. Together they
+covered 174 of the die's 315 windows (``make respin-drc-windows``); the 141
+never drawn are listed below with their signal wire pieces. The most wired of
+them, c00r15, holds 2,692 pieces, where drawn windows hold up to 17,404
+(median 7,444). In the map, a number is the first run to cover a window (1 is
+the release draw, 2 to 13 the seeds) and '.' a window never drawn::
+
+   drc_windows: first run to cover each window, north up, '.' never
+          0 1 2 3 4 5 6 7 8 9 0 1 2 3 4
+      r20 9 . . . . . . . . . . . . . 4
+      r19 . . . . . . . 6 . . . . . . .
+      r18 . . . 1 8 . . . . . . . . 5 .
+      r17 1 . . 1 1 . . . . . . . . . 8
+      r16 13 11 4 1 2 . . 2 . . 2 3 . 9 .
+      r15 . . . 5 1 . . 2 . . 1 3 . . .
+      r14 2 . . 4 4 2 . 3 . . 4 1 . 11 3
+      r13 2 . 5 2 1 . 8 2 11 9 3 3 . 10 1
+      r12 2 4 . 1 3 . . 1 4 . 3 11 . 9 2
+      r11 4 1 3 1 3 1 1 3 4 3 1 5 1 1 1
+      r10 3 1 1 1 2 1 1 1 1 3 1 1 1 1 2
+      r09 4 1 1 1 4 1 3 3 2 3 2 1 1 1 3
+      r08 1 8 8 2 1 1 . 7 2 10 3 8 13 6 2
+      r07 1 7 . 1 1 . 8 1 8 1 4 7 . 1 1
+      r06 5 5 . 5 1 . . 1 13 . 2 1 . . 1
+      r05 . . . 1 1 . . 1 . . 1 2 . . .
+      r04 2 . 2 1 4 . 7 1 . 12 1 1 . 7 .
+      r03 . 8 . . 2 . 12 1 . 7 8 3 . . 12
+      r02 . . . 1 2 . 1 2 . 6 . 10 13 . 3
+      r01 . . . . 2 . . . . 13 13 . 7 . 7
+      r00 . 13 . . . . 3 . . 10 . . . . .
+   drc_windows: 141 windows never drawn, with their signal wire pieces
+      c00r00     3  c02r00     0  c03r00   128  c04r00   172  c05r00    15  c07r00   124
+      c08r00    14  c10r00    91  c11r00   139  c12r00     0  c13r00     4  c14r00    12
+      c00r01     0  c01r01     0  c02r01     0  c03r01   220  c05r01   100  c06r01   109
+      c07r01   146  c08r01     0  c11r01   170  c13r01     0  c00r02   107  c01r02    11
+      c02r02     0  c05r02   164  c08r02     5  c10r02   229  c13r02    31  c00r03     0
+      c02r03     0  c03r03   368  c05r03    81  c08r03    50  c12r03    27  c13r03    48
+      c01r04    34  c05r04   150  c08r04    32  c12r04    36  c14r04    15  c00r05     0
+      c01r05     0  c02r05     8  c05r05   182  c06r05   323  c08r05   151  c09r05   197
+      c12r05    47  c13r05    36  c14r05   106  c02r06    23  c05r06   165  c06r06   565
+      c09r06   238  c12r06   148  c13r06   762  c02r07    27  c05r07   203  c12r07   141
+      c06r08   478  c02r12  1231  c05r12   664  c06r12   968  c09r12  1151  c12r12  1056
+      c01r13   547  c05r13   175  c12r13    78  c01r14   561  c02r14    31  c06r14    94
+      c08r14   192  c09r14   266  c12r14    55  c00r15  2692  c01r15   125  c02r15    12
+      c05r15   265  c06r15   221  c08r15    51  c09r15   182  c12r15     9  c13r15    45
+      c14r15     5  c05r16    90  c06r16     4  c08r16     1  c09r16   140  c12r16     0
+      c14r16     0  c01r17     0  c02r17     4  c05r17     2  c06r17     0  c07r17     0
+      c08r17     0  c09r17    29  c10r17   285  c11r17   231  c12r17     0  c13r17     0
+      c00r18     0  c01r18     0  c02r18     8  c05r18     0  c06r18     0  c07r18     0
+      c08r18     0  c09r18    39  c10r18   150  c11r18   226  c12r18     0  c14r18     0
+      c00r19     0  c01r19     0  c02r19     0  c03r19   200  c04r19    99  c05r19     6
+      c06r19     0  c08r19     0  c09r19    35  c10r19   136  c11r19   236  c12r19     0
+      c13r19     0  c14r19     0  c01r20     0  c02r20     0  c03r20    82  c04r20   109
+      c05r20     0  c06r20     3  c07r20   158  c08r20     0  c09r20    33  c10r20    44
+      c11r20    71  c12r20     0  c13r20     0
+   drc_windows: the most wired window never drawn is c00r15 with 2692 pieces; drawn windows hold 0 to 17404, median 7444
+   drc_windows: 174 of the die's 315 windows covered
