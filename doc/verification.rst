@@ -580,6 +580,21 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        checkout's file system; a CI run on a full disk had stopped in synthesis
        with a write error and failed every later step that read its netlist
        (``CI_MIN_FREE_GB=100000``, and a value that is not a number)
+   * - ``make check-clocks``, port registers
+     - release 3.0: the mean clock arrival of the registers behind the request
+       inputs and ahead of the outputs held within 10 ps of 1.1's, and the clock
+       gating setup and hold slack at every gate enable (a reference 12 ps above
+       the layout's, ``make check-clocks-port-case``)
+   * - ``make compare-views``, port arcs
+     - release 3.0: every Liberty port arc at SS, TT and FF within 10 ps of
+       2.2's (2.2 against 2.1 with a bound of 1 ps)
+   * - ``make respin-synth``, clock gates
+     - release 3.0: the synthesized netlist holds the 139 clock gates of the
+       RTL (138 expected)
+   * - ``scripts/power_groups.py``
+     - release 3.0: the per-instance power table sums to sign-off's
+       ``power_mw`` before it is split by group and unit (the rows of one queue
+       entry removed)
 
 Release 3.0
 -----------
