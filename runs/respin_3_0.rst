@@ -302,6 +302,14 @@ logic (``SPARE_PORT_POINTS=clk``, 3.0 only), clamped into the core, and group
 28 went to y = 204.7 um. The first try took the pin's own place, above the
 core, which the column's filter dropped, and changed nothing.
 
+After the tree and before routing, on placement estimates (``make
+respin-clocks-placed``), the port registers' mean was 295.8 ps at SS and
+172.7 ps at FF (+8.8 and +3.4 ps from 1.1's), every register's +10.4 and
++7.7 ps, skew 20.3 ps, the SRAM clock pins -1.6 to +6.5 ps from the registers'
+mean, and the gating checks +144.7 ps setup at SS and +88.2 ps hold at FF.
+The routed layout's extraction reads the clock 17 ps earlier at SS than the
+estimate (below).
+
 The whole sign-off run with ``--record``::
 
    goals cell_power_mw 15.715 (at most 16.38)
