@@ -372,6 +372,17 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 36 tracks, tightest 108%
      - 0
      - 5,922
+   * - release-3.0
+     - as p30-6, clean checkout of commit 9f80f91
+     - ``make release``: six sign-off runs with the release bars (PASS, records
+       compared), 73 of 74 steps (3.0's port-arc bound FAIL, open), the six final
+       DEFs of the earlier runs
+     - +66.8
+     - 0
+     - +15.5
+     - 36 tracks
+     - 0
+     - 5,922
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -428,4 +439,4 @@ Records
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
-* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1): `Release 3.0 runs <respin_3_0.rst>`_.
+* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0): `Release 3.0 runs <respin_3_0.rst>`_.

@@ -401,3 +401,31 @@ the release draw, 2 to 13 the seeds) and '.' a window never drawn::
       c11r20    71  c12r20     0  c13r20     0
    drc_windows: the most wired window never drawn is c00r15 with 2692 pieces; drawn windows hold 0 to 17404, median 7444
    drc_windows: 174 of the die's 315 windows covered
+
+release-3.0: make release on a clean checkout
+---------------------------------------------
+
+``make release`` on a clean clone of commit 9f80f91 with an empty ``build/``
+took 168 minutes, beside CI and the twelve DRC draws. It rebuilt every release
+and ran 74 steps. The six final DEFs equal those of the earlier runs (1.0 to
+2.2 those of release-2.2, ``38894609...`` for 2.2; 3.0 that of p30-6), and
+every sign-off run passed with the release bars, its record compared::
+
+   signoff: the run ended with SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_2_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_2_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_3_0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The records compared 19 of 19 figures for each earlier release and 20 of 20
+for 3.0. 73 of the 74 steps passed, the own checks of all six layouts among
+them, with the figures of p30-6 (power 73.649 mW, standard cells 15.715 mW,
+port registers -8.0 and -6.0 ps from 1.1's). The one failure is the open
+bound on 3.0's port arcs::
+
+   compare_views: FAIL 1528 port arc tables, largest move -131.43 ps in scan_out[3] / clk / rising_edge / cell_fall, over 10.0 ps
+   signoff: 3.0-compare-views FAIL
+
+so the run ended with ``signoff: FAIL`` and exit status 2. The lock check reads
+N/A in a clean clone, as in the earlier release runs.
