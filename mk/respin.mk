@@ -123,6 +123,32 @@ respin-clocks-placed: respin-cts
 		FINAL_SPEF=estimate CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
 		CLOCK_LIMITS="skew=100 branch_offset=48"
 
+# Port arcs of 3.0 against 2.2 by port group at each corner, and the worst path of
+# each port split into the register's clock arrival and the delay between port and
+# register, at SS: make respin-port-arcs
+RESPIN_PORT_ARCS_DIR = $(RESPIN_DIR)/checks/port_arcs
+PORT_PATHS_ENV = FLOW_LEFS="$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF)" PATHS_SDC=$(GRADE_FUNC_SDC) \
+	PATHS_CORNER=ss PATHS_LIBS="$(KIT_LIB_SS)"
+
+.PHONY: respin-port-arcs
+
+respin-port-arcs: respin-views $(GRADE_FUNC_SDC)
+	@mkdir -p $(RESPIN_PORT_ARCS_DIR)
+	set -o pipefail; for corner in ss tt ff; do \
+	  echo "respin-port-arcs: Liberty port arcs at $$corner, 2.2 against 3.0"; \
+	  python3 scripts/port_arc_groups.py --lib $(METAL_DIR)/views/$(TOP)_$$corner.lib $(RESPIN_DIR)/views/$(TOP)_$$corner.lib \
+	    | tee $(RESPIN_PORT_ARCS_DIR)/arcs_$$corner.txt || exit 1; \
+	done
+	$(PORT_PATHS_ENV) FINAL_DEF=$(METAL_FLOW_WORK)/results/final.def FINAL_SPEF=$(METAL_DIR)/views/$(TOP)_ss.spef \
+	  PATHS_TABLE=$(RESPIN_PORT_ARCS_DIR)/paths_2_2.txt $(CHECK_OPENROAD) scripts/port_paths.tcl > $(RESPIN_PORT_ARCS_DIR)/paths_2_2.log 2>&1; \
+	  status=$$?; grep -h '^port_paths:' $(RESPIN_PORT_ARCS_DIR)/paths_2_2.log; test $$status -eq 0
+	$(PORT_PATHS_ENV) FINAL_DEF=$(RESPIN_FLOW_WORK)/results/final.def FINAL_SPEF=$(RESPIN_DIR)/views/$(TOP)_ss.spef \
+	  PATHS_TABLE=$(RESPIN_PORT_ARCS_DIR)/paths_3_0.txt $(CHECK_OPENROAD) scripts/port_paths.tcl > $(RESPIN_PORT_ARCS_DIR)/paths_3_0.log 2>&1; \
+	  status=$$?; grep -h '^port_paths:' $(RESPIN_PORT_ARCS_DIR)/paths_3_0.log; test $$status -eq 0
+	@echo "respin-port-arcs: port paths at ss, 2.2 against 3.0"
+	set -o pipefail; python3 scripts/port_arc_groups.py --paths $(RESPIN_PORT_ARCS_DIR)/paths_2_2.txt $(RESPIN_PORT_ARCS_DIR)/paths_3_0.txt \
+	  | tee $(RESPIN_PORT_ARCS_DIR)/paths.txt
+
 # Picture of the release 3.0 layout with the 120 new clock gates marked
 .PHONY: respin-picture
 
