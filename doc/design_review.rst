@@ -492,8 +492,12 @@ written. The table gives the test or run that covers each fix.
        the port registers' clock stays within 10 ps. The same netlist laid out
        again (2.1 against 2.0) moved them by up to 75 ps.
      - Serious
-     - Open. See Liger-OLM release 3.0, section Results.
-     - The view comparison of ``make signoff`` on the 3.0 layout
+     - Open. Within each release the ports of a group spread by 15 to 30 ps
+       in clock arrival and path while the group means hold, so no layout
+       built anew can keep every arc (run arcs-1). See Liger-OLM release 3.0,
+       section Results.
+     - The view comparison of ``make signoff`` on the 3.0 layout; ``make
+       respin-port-arcs``
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.

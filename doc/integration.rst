@@ -740,8 +740,11 @@ beside the registers or the SRAM that it clocks.
    * - Liberty
      - Every arc moved, since the paths between the pins and the port
        registers are laid out anew: up to 131.4 ps at SS, 65.8 ps at FF.
-       Time the chip with 3.0's own views. The bound of 10 ps against 2.2's
-       is not met and is open.
+       By group the mean moves at SS are small for the grant outputs (+1.6
+       ps), +17 ps on the request inputs' setup arcs, -8 to -12 ps on their
+       hold arcs and -35 ps on ``scan_out`` (run arcs-1). Time the chip with
+       3.0's own views. The bound of 10 ps against 2.2's is not met and is
+       open.
    * - Mean register clock arrival
      - Port registers 279.0 ps at SS and 163.3 ps at FF, -8.0 and -6.0 ps
        from release 1.1's. Every register 278.8 and 162.9 ps, -7.1 and -2.5

@@ -318,7 +318,12 @@ of 1.1's, but the arcs follow the paths between the pins and the port
 registers, which the new placement lays out anew: the median move was 15.9
 ps at SS and 9.1 ps at FF. The same netlist laid out again, release 2.1 against 2.0, moved
 945 of the 1,528 tables by more than 10 ps, and an attempt to place the port
-paths as in 2.2 moved them further (run io-1). Until this is resolved, you
+paths as in 2.2 moved them further (run io-1). By port group the means held
+(``make respin-port-arcs``, run arcs-1): the grant outputs' arcs moved by
++1.6 ps on average and the request inputs' setup arcs by +17 ps. Within a
+group, though, the ports spread by 15 to 30 ps in either release, with the
+clock arrival at each port register and its distance from the pin, so a new
+layout matches 2.2 port by port only by chance. Until this is resolved, you
 must time the chip with release 3.0's own Liberty views, not with 2.2's.
 
 

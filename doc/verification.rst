@@ -595,6 +595,10 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
      - release 3.0: the per-instance power table sums to sign-off's
        ``power_mw`` before it is split by group and unit (the rows of one queue
        entry removed)
+   * - ``make respin-port-arcs``
+     - release 3.0: a report, not a bound. The grouping stops on a path table
+       with a short line and on a table given as Liberty, and the path
+       reading stops on a missing SPEF
 
 Release 3.0
 -----------
@@ -703,9 +707,12 @@ reasoning, and are not fixed:
 * In release 3.0 a gated register's arm that keeps its value is never run, so
   a fault there is seen only through the gate's enable. Five hand-made mutants
   of the enables failed the bench, but the sign-off draws picked none.
-* The Liberty port arcs of release 3.0 move by up to 123 ps against 2.2's,
+* The Liberty port arcs of release 3.0 move by up to 131.4 ps against 2.2's,
   because its layout is new. The view comparison's 10 ps bound fails and is
-  open; the pins, their order and the port registers' clock are held.
+  open; the pins, their order and the port registers' clock are held. By
+  group the means hold within 2 ps on the grant outputs and move +17 ps on
+  the request setup arcs, while the ports of each group spread by 15 to 30
+  ps in either release (run arcs-1).
 * The request crossbar's round-robin survivor is shown invisible at the ports by
   an exhaustive comparison of the written choice, not by a proof of the mutated
   netlist, and sign-off does not say which loop iteration it forced.

@@ -383,6 +383,17 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 36 tracks
      - 0
      - 5,922
+   * - arcs-1
+     - the final layouts of release-2.2 and p30-6, no new layout
+     - ``make respin-port-arcs``: 1,020 port arc tables over 10 ps at SS with
+       group means within 2 ps for the grant outputs and +17 ps for the
+       request setup arcs; spread within each release 15 to 30 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -439,4 +450,4 @@ Records
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
-* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0): `Release 3.0 runs <respin_3_0.rst>`_.
+* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1): `Release 3.0 runs <respin_3_0.rst>`_.

@@ -429,3 +429,69 @@ bound on 3.0's port arcs::
 
 so the run ended with ``signoff: FAIL`` and exit status 2. The lock check reads
 N/A in a clean clone, as in the earlier release runs.
+
+arcs-1: what moves the port arcs
+--------------------------------
+
+No new layout. ``make respin-port-arcs`` (commit 2aa07cd) reads the final
+layouts of release-2.2 and p30-6 and groups their Liberty port arcs by port
+bus and table, at each corner. It then splits each port's worst path at SS
+into the clock arrival at the register at its far end and the delay between
+that register and the port, under the constraints that the views are written
+from (no input drive, 20 ps at every input, 5 fF at every output). The means
+of each group moved little, but within one release the ports of a group
+spread by two to three times the 10 ps bound. Liberty arcs at SS, in ps, the
+mean and standard deviation over the group in each release::
+
+   group                                           n         before          after mean move  largest  over
+   gnt*_data / rising_edge / cell_rise           128   433.9   28.2   435.5   29.1      +1.6    +97.9    83
+   gnt*_data / rising_edge / rise_transition     128    85.3   29.4    88.9   15.8      +3.6    -79.7    83
+   req*_data / hold_rising / rise_constraint     224   132.3   15.3   124.3   12.8      -8.0    -60.4   138
+   req*_data / setup_rising / rise_constraint    224   -47.6   19.0   -30.5   14.4     +17.2    +83.2   162
+   scan_out / rising_edge / cell_rise              8   437.2   65.7   402.1   47.1     -35.1   -127.0     7
+   port_arc_groups: 1528 entries in 36 groups, 1020 moved by more than 10.0 ps (before and after: mean and standard deviation over the group, ps)
+
+and 837 tables at TT, 713 at FF. The worst path of each port at SS::
+
+   group                                           n         before          after mean move  largest  over
+   gnt*_data / output / clock                    256   350.4   15.9   351.1   17.9      +0.7    +66.8   154
+   gnt*_data / output / path                     256   108.9   21.4   108.6   19.0      -0.3    +62.6   142
+   req*_data / input / clock                     448   256.0    2.6   249.8    1.2      -6.2    -12.3    47
+   req*_data / input / path                      448   139.1   22.6   145.3   17.2      +6.2    +90.3   316
+   port_arc_groups: 1524 entries in 16 groups, 733 moved by more than 10.0 ps (before and after: mean and standard deviation over the group, ps)
+
+A grant output's arc is the clock arrival at its register plus the delay to
+the pin. In each release the first spreads by 16 to 18 ps from register to
+register, with the leaf of the tree that the register sits on, and the second
+by 19 to 21 ps, with the register's distance from the pin and the buffers
+that repair put on the way. The means agree within 1 ps. Two layouts placed
+and clocked independently therefore agree on a given port only by chance:
+the difference of two such spreads has a standard deviation near 28 ps, and
+154 of the 256 grant registers moved by more than 10 ps in clock arrival
+alone. The request inputs show the same spread in their paths, and on top a
+shift of the group: the entry registers now clock 6.2 ps earlier through
+their own gates, and their paths are 6.2 ps longer, which moves the setup
+arcs by +17 ps and the hold arcs by -8 to -12 ps on average. The 530 ps input
+budget that sign-off holds still covers them.
+
+The same netlist laid out twice behaves alike. Release 2.0 against 2.1 (``python3
+scripts/port_arc_groups.py --lib build/grade/views/olm_slice_ss.lib
+build/spare/views/olm_slice_ss.lib``) moved 945 of the 1,528 tables by more
+than 10 ps, with the grant arcs' means 4.8 ps apart and spreads of 20 and 28
+ps within each release. Release 2.1 against 2.2, the metal-only fix, moved
+none.
+
+So every port arc stays within 10 ps of 2.2's only if the new layout
+reproduces 2.2's placement, tree leaves and repair buffers at every port.
+A layout built anew from synthesis, as release 3.0 must be, does not: io-1,
+which put the port registers and port buffers at 2.2's places, moved the arcs
+further, because the tree and the buffers around them were new. Moving the
+request entries' clock by 6 ps would shift one group's mean, not the spread.
+What a new layout can hold, and 3.0 holds, is the port registers' mean clock
+arrival (within 8 ps of 1.1's) and the port budgets. The bound stays open and
+``make signoff`` and ``make release`` still fail on it.
+
+The script's refusals were seen once each: ``port_arc_groups.py`` stops on a
+path table with a line of five words (``FAIL ... line 6 not parsed``) and on
+a path table given as Liberty (``FAIL no port arc or path``), and
+``port_paths.tcl`` stops on a missing SPEF (``FAIL no parasitics``).
