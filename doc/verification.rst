@@ -597,8 +597,8 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        entry removed)
    * - ``make respin-port-arcs``
      - release 3.0: a report, not a bound. The grouping stops on a path table
-       with a short line and on a table given as Liberty, and the path
-       reading stops on a missing SPEF
+       with a short line (``make respin-port-arcs-case``, in CI) and on a table
+       given as Liberty, and the path reading stops on a missing SPEF
 
 Release 3.0
 -----------

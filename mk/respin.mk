@@ -149,6 +149,16 @@ respin-port-arcs: respin-views $(GRADE_FUNC_SDC)
 	set -o pipefail; python3 scripts/port_arc_groups.py --paths $(RESPIN_PORT_ARCS_DIR)/paths_2_2.txt $(RESPIN_PORT_ARCS_DIR)/paths_3_0.txt \
 	  | tee $(RESPIN_PORT_ARCS_DIR)/paths.txt
 
+# Show the grouping refusing a path table with a short line
+.PHONY: respin-port-arcs-case
+
+respin-port-arcs-case:
+	@if python3 scripts/port_arc_groups.py --paths tests/cases/port_paths_short_line.txt tests/cases/port_paths_short_line.txt; then \
+	  echo "respin-port-arcs-case: FAIL, the short line was not caught"; exit 1; \
+	else \
+	  echo "respin-port-arcs-case: PASS, the grouping refused the short line"; \
+	fi
+
 # Picture of the release 3.0 layout with the 120 new clock gates marked
 .PHONY: respin-picture
 

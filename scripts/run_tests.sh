@@ -111,6 +111,7 @@ step metal_synthesis make metal-synth
 
 # Release 3.0: the 3.0 copy's synthesis at 1000 ps, with its 139 clock gates kept
 step respin_synthesis make respin-synth
+step respin_port_arcs_case make respin-port-arcs-case
 finish respin_function
 
 echo
