@@ -51,16 +51,31 @@ COMPARE_BEFORE ?= $(BUILD)/views
 COMPARE_AFTER ?= $(ECO_DIR)/views
 
 COMPARE_CORNERS ?= ss
-COMPARE_MAX_PORT_MOVE ?=
+COMPARE_OPTIONS ?=
+COMPARE_REPORT ?=
 
-# Each corner's Liberty view in turn, every corner run even after one fails
+# Each corner's Liberty view in turn, every corner run even after one fails, each
+# kept in COMPARE_REPORT when that names a folder
 compare-views:
-	@failed=0; for corner in $(COMPARE_CORNERS); do \
+	@$(if $(COMPARE_REPORT),mkdir -p $(COMPARE_REPORT);) failed=0; for corner in $(COMPARE_CORNERS); do \
 	  echo "compare-views: $$corner"; \
 	  python3 scripts/compare_views.py --lef $(COMPARE_BEFORE)/$(TOP).lef $(COMPARE_AFTER)/$(TOP).lef \
-	    --lib $(COMPARE_BEFORE)/$(TOP)_$$corner.lib $(COMPARE_AFTER)/$(TOP)_$$corner.lib \
-	    $(if $(COMPARE_MAX_PORT_MOVE),--max-port-move $(COMPARE_MAX_PORT_MOVE)) || failed=1; \
+	    --lib $(COMPARE_BEFORE)/$(TOP)_$$corner.lib $(COMPARE_AFTER)/$(TOP)_$$corner.lib $(COMPARE_OPTIONS) \
+	    $(if $(COMPARE_REPORT),> $(COMPARE_REPORT)/$$corner.txt; status=$$?; cat $(COMPARE_REPORT)/$$corner.txt; test $$status -eq 0) \
+	    || failed=1; \
 	done; test $$failed -eq 0
+
+# The comparison with the whole abstract and the port groups, seen failing on faulty
+# copies of an abstract and a Liberty view: make compare-views-case, or on the 3.0
+# views with make respin-compare-views-case
+VIEWS_CASE_LEF ?= tests/cases/small_abstract.lef
+VIEWS_CASE_LIB ?= tests/cases/small_view.lib
+VIEWS_CASE_DIR ?= $(BUILD)/test/view_faults
+
+.PHONY: compare-views-case
+
+compare-views-case:
+	python3 tests/cases/view_faults.py $(VIEWS_CASE_LEF) $(VIEWS_CASE_LIB) $(VIEWS_CASE_DIR) -- $(RESPIN_COMPARE_OPTIONS)
 
 # Picture of the release 1.1 layout with the cells of the functional patch marked
 .PHONY: eco-picture

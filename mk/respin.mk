@@ -123,6 +123,17 @@ respin-clocks-placed: respin-cts
 		FINAL_SPEF=estimate CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
 		CLOCK_LIMITS="skew=100 branch_offset=48"
 
+# The view comparison of 3.0 against 2.2: the whole abstract must be equal, and the
+# port arcs are reported by port group, counting those that moved by more than 10 ps.
+# The functional views hold scan_en constant, so it has no arc.
+RESPIN_COMPARE_OPTIONS := --abstract --groups 10 --no-arc scan_en
+
+.PHONY: respin-compare-views-case
+
+respin-compare-views-case:
+	$(MAKE) --no-print-directory compare-views-case VIEWS_CASE_LEF=$(RESPIN_DIR)/views/$(TOP).lef \
+	  VIEWS_CASE_LIB=$(RESPIN_DIR)/views/$(TOP)_ss.lib VIEWS_CASE_DIR=$(RESPIN_DIR)/checks/view_faults
+
 # Port arcs of 3.0 against 2.2 by port group at each corner, and the worst path of
 # each port split into the register's clock arrival and the delay between port and
 # register, at SS: make respin-port-arcs

@@ -40,15 +40,17 @@ SIGNOFF_METAL_SETTINGS = $(METAL_LAYOUT) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_
 	MASK_REPORT=$(METAL_DIR)/checks/masks/mask_list.txt MASK_VIEW=$(CURDIR)/$(METAL_DIR)/views/$(TOP)_masks.txt \
 	-o $(METAL_RESULTS)/6_final.odb
 
-# Release 3.0, signed off on its own layout with 2.1's own checks, its views held to
-# 2.2's port arcs at every corner, the port registers' clock held to 1.1's mean and
-# every register's reported, and the power table against 2.2 from the two sign-off runs
+# Release 3.0, signed off on its own layout with 2.1's own checks, its abstract held
+# to 2.2's and its port arcs reported by group at every corner, the port registers'
+# clock held to 1.1's mean and every register's reported, and the power table against
+# 2.2 from the two sign-off runs
 SIGNOFF_RESPIN_CONFIG := signoff/$(TOP)_3_0.toml
-SIGNOFF_RESPIN_STEPS := views compare-views signoff-run power-figures respin-power-table scan-sim xcheck check-clocks \
-	check-m7 cell-report check-floorplan sram-margins spare-report run-figures
+SIGNOFF_RESPIN_STEPS := views compare-views respin-compare-views-case signoff-run power-figures respin-power-table \
+	scan-sim xcheck check-clocks check-m7 cell-report check-floorplan sram-margins spare-report run-figures
 SIGNOFF_RESPIN_SETTINGS = $(RESPIN_LAYOUT) RTL_FILES="$(RESPIN_RTL_FILES)" SIGNOFF_CONFIG=$(SIGNOFF_RESPIN_CONFIG) \
 	SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_3_0 SIGNOFF_LOG=$(BUILD)/signoff/$(TOP)_3_0.log \
-	COMPARE_BEFORE=$(METAL_DIR)/views COMPARE_AFTER=$(RESPIN_DIR)/views COMPARE_CORNERS="ss tt ff" COMPARE_MAX_PORT_MOVE=10 \
+	COMPARE_BEFORE=$(METAL_DIR)/views COMPARE_AFTER=$(RESPIN_DIR)/views COMPARE_CORNERS="ss tt ff" COMPARE_OPTIONS="$(RESPIN_COMPARE_OPTIONS)" \
+	COMPARE_REPORT=$(RESPIN_DIR)/checks/compare_views \
 	CLOCK_REFERENCE=$(ECO_DIR)/checks/clocks CLOCK_MEAN_SCOPE=ports CLOCK_GATES=$(RESPIN_CLOCK_GATES) \
 	CLOCK_LIMITS="skew=100 branch_offset=48" SPARE_VIEW=$(CURDIR)/$(RESPIN_DIR)/views/$(TOP)_spares.txt \
 	-o $(RESPIN_RESULTS)/6_final.odb

@@ -11,12 +11,7 @@ import re
 import statistics
 import sys
 
-from compare_views import INTERNAL_ARCS, liberty_arcs
-
-
-def port_group(port):
-    name = re.sub(r'\[\d+\]$', '', port)
-    return re.sub(r'^(req|gnt)\d+_', r'\1*_', name)
+from compare_views import INTERNAL_ARCS, liberty_arcs, port_group
 
 
 def lib_values(path):

@@ -112,6 +112,7 @@ step metal_synthesis make metal-synth
 # Release 3.0: the 3.0 copy's synthesis at 1000 ps, with its 139 clock gates kept
 step respin_synthesis make respin-synth
 step respin_port_arcs_case make respin-port-arcs-case
+step compare_views_case make compare-views-case
 finish respin_function
 
 echo
