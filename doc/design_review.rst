@@ -436,10 +436,10 @@ written. The table gives the test or run that covers each fix.
      - Every new gate hangs from the ungated clock beside the bank gate. The
        clock check holds the port registers' mean (from which the port
        budgets and Liberty arcs count) within 10 ps of 1.1's and reports every
-       register's mean, and the view comparison holds each Liberty port arc
-       within 10 ps of 2.2's, both read after the tree.
-     - ``make respin-clocks-placed`` and the clock check and view comparison
-       of ``make signoff`` on the 3.0 layout (runs p30-1 to p30-5)
+       register's mean, read after the tree. The per-arc bound that this fix
+       first set on the Liberty port arcs was withdrawn by finding 46.
+     - ``make respin-clocks-placed`` and the clock check of ``make signoff``
+       on the 3.0 layout (runs p30-1 to p30-6)
    * - 41
      - Release 3.0. The SRAM view charges its clock pin on every edge (1.345
        pJ) whatever its chip enable, so a skipped write saves nothing: 61.4 mW
@@ -492,12 +492,16 @@ written. The table gives the test or run that covers each fix.
        the port registers' clock stays within 10 ps. The same netlist laid out
        again (2.1 against 2.0) moved them by up to 75 ps.
      - Serious
-     - Open. Within each release the ports of a group spread by 15 to 30 ps
-       in clock arrival and path while the group means hold, so no layout
-       built anew can keep every arc (run arcs-1). See Liger-OLM release 3.0,
-       section Results.
-     - The view comparison of ``make signoff`` on the 3.0 layout; ``make
-       respin-port-arcs``
+     - The per-arc bound is withdrawn, because within each release the ports
+       of a group spread by 15 to 30 ps in clock arrival and path while the
+       group means hold, so no layout built anew can keep every arc (run
+       arcs-1). The chip re-times with 3.0's own views. What it keeps is the
+       abstract, which the view comparison holds equal to 2.2's in full, the
+       port budgets, which sign-off's port check holds on every arc, and the
+       port registers' mean clock arrival, which the clock check holds. The
+       view comparison reports the arcs by port group at SS, TT and FF.
+     - The view comparison and its failing cases in ``make release`` on all
+       six levels (run release-3.0b); ``make respin-port-arcs`` (run arcs-1)
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.

@@ -15,6 +15,7 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    design_review
    model_check
    verification
+   releases
    release_1_1
    release_2_0
    release_2_1

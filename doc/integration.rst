@@ -730,7 +730,9 @@ beside the registers or the SRAM that it clocks.
        else changes: release to grant stays 5 cycles and the sustained rate
        3.13 operations a cycle.
    * - Pins and LEF
-     - None. ``make compare-views`` finds all 417 pin shapes equal to 2.2's.
+     - None. The view comparison finds the whole abstract equal to 2.2's:
+       the outline, all 417 pins with their layers, shapes, places and order
+       along each edge, the supply pins and the 25 open M7 groups.
    * - Netlist
      - New: 44,810 logic cells, 139 clock gates (8 bank gates and 131 new
        ones), 48 complete spare groups with 768 cells.
@@ -739,12 +741,8 @@ beside the registers or the SRAM that it clocks.
        location. Every gate opens with ``scan_en``.
    * - Liberty
      - Every arc moved, since the paths between the pins and the port
-       registers are laid out anew: up to 131.4 ps at SS, 65.8 ps at FF.
-       By group the mean moves at SS are small for the grant outputs (+1.6
-       ps), +17 ps on the request inputs' setup arcs, -8 to -12 ps on their
-       hold arcs and -35 ps on ``scan_out`` (run arcs-1). Time the chip with
-       3.0's own views. The bound of 10 ps against 2.2's is not met and is
-       open.
+       registers are laid out anew. Time the chip with 3.0's own views. The
+       moves by port group are in the table below.
    * - Mean register clock arrival
      - Port registers 279.0 ps at SS and 163.3 ps at FF, -8.0 and -6.0 ps
        from release 1.1's. Every register 278.8 and 162.9 ps, -7.1 and -2.5
@@ -761,6 +759,133 @@ beside the registers or the SRAM that it clocks.
    * - Spare groups
      - 48 complete, worst reach 22.8 um from any logic cell, 99th percentile
        19.3 um. None is used yet.
+
+You must re-time the chip with release 3.0's Liberty views. A layout built
+anew from synthesis moves each port's arcs with the clock arrival at its
+register and the path between pin and register, and within a port group
+these spread by 15 to 30 ps in either release, so 2.2's arcs do not stand for
+3.0's port by port. The group means moved little, and sign-off times every
+port path against the budgets of the Pins section at SS, TT and FF: the worst
+output setup slack is +78.3 ps at SS (``gnt3_data[26]``), the worst output
+hold slack +57.6 ps at FF (``gnt3_data[3]``), and no input path has less
+than +66.8 ps of setup slack at SS or +15.5 ps of hold slack at FF. The port
+registers' mean clock arrival, from which the budgets count, is in the table
+above.
+
+The table gives the port arcs by group at SS, at 20 ps of transition and 5 fF
+of load, from the view comparison of run release-3.0b (``make compare-views``
+for release 3.0, which also writes the TT and FF tables and the transition
+arcs into ``build/respin/checks/compare_views``). Each row is the rise table
+of the group's arcs: the clock-to-output delay of an output, the setup or
+hold constraint of an input. The worst arc is the largest value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 10 18 18
+
+   * - Group and arc
+     - Tables
+     - Mean 2.2 (ps)
+     - Mean 3.0 (ps)
+     - Move (ps)
+     - Worst 2.2 (ps)
+     - Worst 3.0 (ps)
+   * - ``gnt*_data`` clock to output
+     - 128
+     - 433.9
+     - 435.5
+     - +1.6
+     - 508.8 ``gnt1_data[29]``
+     - 515.7 ``gnt1_data[31]``
+   * - ``gnt*_valid`` clock to output
+     - 4
+     - 412.8
+     - 421.3
+     - +8.5
+     - 451.9 ``gnt0_valid``
+     - 448.3 ``gnt2_valid``
+   * - ``req*_ready`` clock to output
+     - 4
+     - 484.8
+     - 475.7
+     - -9.1
+     - 508.9 ``req0_ready``
+     - 478.7 ``req0_ready``
+   * - ``scan_out`` clock to output
+     - 8
+     - 437.2
+     - 402.1
+     - -35.1
+     - 518.0 ``scan_out[3]``
+     - 491.9 ``scan_out[1]``
+   * - ``req*_data`` setup
+     - 224
+     - -47.6
+     - -30.5
+     - +17.2
+     - -13.4 ``req0_data[46]``
+     - 6.7 ``req2_data[41]``
+   * - ``req*_data`` hold
+     - 224
+     - 132.3
+     - 124.3
+     - -8.0
+     - 174.6 ``req2_data[62]``
+     - 158.1 ``req1_data[18]``
+   * - ``req*_valid`` setup
+     - 4
+     - 47.5
+     - 30.9
+     - -16.6
+     - 66.2 ``req3_valid``
+     - 45.2 ``req0_valid``
+   * - ``req*_valid`` hold
+     - 4
+     - 155.1
+     - 150.6
+     - -4.4
+     - 174.1 ``req1_valid``
+     - 171.2 ``req3_valid``
+   * - ``rst_n`` setup
+     - 1
+     - 30.0
+     - 11.2
+     - -18.8
+     - 30.0
+     - 11.2
+   * - ``rst_n`` hold
+     - 1
+     - 149.1
+     - 145.0
+     - -4.1
+     - 149.1
+     - 145.0
+   * - ``scan_in`` setup
+     - 8
+     - -75.8
+     - -66.5
+     - +9.4
+     - -45.4 ``scan_in[5]``
+     - -43.4 ``scan_in[3]``
+   * - ``scan_in`` hold
+     - 8
+     - 145.6
+     - 139.4
+     - -6.2
+     - 167.6 ``scan_in[1]``
+     - 160.3 ``scan_in[5]``
+   * - ``clk`` clock tree, longest path
+     - 1
+     - 255.8
+     - 256.1
+     - +0.3
+     - 255.8
+     - 256.1
+
+Of the 1,528 port arc tables, 1,020 moved by more than 10 ps at SS, 837 at TT
+and 713 at FF. The grant data arcs spread by 28 to 29 ps (standard deviation)
+in both releases, and the request data setup arcs by 19 ps in 2.2 and 14 ps in
+3.0.
 
 Hand-off views
 --------------

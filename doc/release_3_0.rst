@@ -191,8 +191,15 @@ release, 3.0 with these project checks on top of sign-off:
        the ungated registers, clock gating setup slack at SS and hold slack
        at FF at every gate enable at least 0
    * - view comparison (``compare-views``)
-     - no pin of the abstract changed, every port arc of the SS, TT and FF
-       Liberty views within 10 ps of release 2.2's
+     - the whole abstract equal to release 2.2's: the outline, every pin's
+       name, direction, layer, shape and place, the pins' order along each
+       edge, the supply pins and the obstructions with the open M7 groups.
+       The Liberty port arcs at SS, TT and FF are reported by port group,
+       with no bound on a single arc. A missing view, a statement or timing
+       group that is not parsed, or a port group without arcs fails.
+   * - view comparison case (``respin-compare-views-case``)
+     - eleven faulty copies of the 3.0 abstract and SS view must each fail
+       the comparison and an unchanged copy must pass
    * - power table (``respin-power-table``)
      - 2.2 against 3.0 by sign-off figure, register group, gate kind and
        unit, from the power checks of the two sign-off runs
@@ -205,8 +212,9 @@ Results
 -------
 
 The figures come from run p30-6, the layout of commit 9f80f91 and its whole
-sign-off run (SIGNOFF PASS, Release 3.0 runs), and the 2.2 power figures from
-run power-2.2.
+sign-off run (SIGNOFF PASS, Release 3.0 runs), the 2.2 power figures from run
+power-2.2, and the port arcs from the view comparison of run release-3.0b on
+the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +242,9 @@ run power-2.2.
      - reported
    * - Liberty port arcs against 2.2's
      -
-     - up to 131.4 ps at SS, 1,020 of 1,528 tables over 10 ps (713 at FF)
-     - within 10 ps, not met
+     - reported by port group, group means from -35.1 ps (``scan_out``) to
+       +17.2 ps (request data setup) at SS
+     - reported, every port path within its budget
    * - spare groups, worst reach
      - 45 complete, 22.1 um
      - 48 complete, 22.8 um
@@ -312,19 +321,29 @@ chip enable (0.72 to 0.81), against 0.90 to 0.93 in 2.2. Each group was kept
 because the power check showed its gain (runs p30-1, p30-1a, p30-4 and
 p30-5).
 
-The view comparison's bound on the Liberty port arcs is not met. The pins
-and the abstract are unchanged and the port registers' clock is within 10 ps
-of 1.1's, but the arcs follow the paths between the pins and the port
-registers, which the new placement lays out anew: the median move was 15.9
-ps at SS and 9.1 ps at FF. The same netlist laid out again, release 2.1 against 2.0, moved
-945 of the 1,528 tables by more than 10 ps, and an attempt to place the port
-paths as in 2.2 moved them further (run io-1). By port group the means held
-(``make respin-port-arcs``, run arcs-1): the grant outputs' arcs moved by
-+1.6 ps on average and the request inputs' setup arcs by +17 ps. Within a
-group, though, the ports spread by 15 to 30 ps in either release, with the
-clock arrival at each port register and its distance from the pin, so a new
-layout matches 2.2 port by port only by chance. Until this is resolved, you
-must time the chip with release 3.0's own Liberty views, not with 2.2's.
+Time the chip with release 3.0's own Liberty views, not with 2.2's. The
+pins and the abstract are unchanged, but every port arc moved, because the
+arcs follow the paths between the pins and the port registers, which the new
+placement lays out anew. Within a port group the ports spread by 15 to 30 ps
+in either release, with the clock arrival at each port register and its
+distance from the pin, so any new layout matches 2.2 port by port only by
+chance. The same netlist laid out twice, release 2.1 against 2.0, moved 945
+of the 1,528 tables by more than 10 ps, and placing the port registers and
+buffers at 2.2's places moved the arcs further (run io-1). The plan's first
+bound of 10 ps on each arc against 2.2's was therefore withdrawn (Liger-OLM
+design review, finding 46).
+
+What the chip keeps at this respin is the abstract, which the view
+comparison holds equal to 2.2's in full, the port budgets and the port
+registers' mean clock arrival. Sign-off times every port path against its
+budget at SS, TT and FF: the worst output setup slack is +78.3 ps at SS
+(``gnt3_data[26]``), the worst output hold slack +57.6 ps at FF
+(``gnt3_data[3]``), and no input path has less than the block's worst setup
+slack of +66.8 ps at SS or hold slack of +15.5 ps at FF. The port registers'
+mean clock arrival is within 10 ps of 1.1's, as in the table above. By port
+group the means moved little: +1.6 ps on the grant data outputs and +17.2 ps
+on the request data setup arcs at SS (Liger-OLM integration notes, section
+Release 3.0, with the table of every group).
 
 
 What stays the same

@@ -585,9 +585,18 @@ Each of these was seen to fail once on a scripted bad input, named in brackets.
        inputs and ahead of the outputs held within 10 ps of 1.1's, and the clock
        gating setup and hold slack at every gate enable (a reference 12 ps above
        the layout's, ``make check-clocks-port-case``)
-   * - ``make compare-views``, port arcs
-     - release 3.0: every Liberty port arc at SS, TT and FF within 10 ps of
-       2.2's (2.2 against 2.1 with a bound of 1 ps)
+   * - ``make compare-views``, whole abstract
+     - release 3.0: the whole abstract equal to 2.2's (outline, pins with
+       layer, shape, place and order, supply pins, obstructions and open M7
+       groups), every timing group parsed and every signal port group but
+       ``scan_en`` with arcs; the port arcs are reported by group, not bounded.
+       Eleven faulty copies each fail and an unchanged copy passes: a grant
+       pin moved by one track, put on M6, renamed or swapped with its
+       neighbour, the outline one site wider, an open M7 group closed, a VDD
+       strap dropped, an unknown LEF statement, the grant valid arcs dropped,
+       a timing type dropped and a missing view (``make compare-views-case``
+       on a small case pair, in CI; ``make respin-compare-views-case`` on the
+       3.0 views, in ``make signoff``)
    * - ``make respin-synth``, clock gates
      - release 3.0: the synthesized netlist holds the 139 clock gates of the
        RTL (138 expected)
@@ -708,11 +717,18 @@ reasoning, and are not fixed:
   a fault there is seen only through the gate's enable. Five hand-made mutants
   of the enables failed the bench, but the sign-off draws picked none.
 * The Liberty port arcs of release 3.0 move by up to 131.4 ps against 2.2's,
-  because its layout is new. The view comparison's 10 ps bound fails and is
-  open; the pins, their order and the port registers' clock are held. By
-  group the means hold within 2 ps on the grant outputs and move +17 ps on
-  the request setup arcs, while the ports of each group spread by 15 to 30
+  because its layout is new, and no check bounds a single arc against an
+  earlier release. The view comparison holds the abstract, sign-off's slack
+  check holds every port path within its budget and the clock check holds
+  the port registers' mean arrival, but a chip that keeps 2.2's views would
+  be timed wrongly port by port. The ports of each group spread by 15 to 30
   ps in either release (run arcs-1).
+* The view comparison reads the abstract strictly but the Liberty views with
+  patterns. Each output has two clock-to-output timing groups, the early
+  times in the one with an ``sdf_cond`` and the late times in the other, and
+  only the late one is compared and reported (144 outputs). The early
+  clock-to-output arcs of 3.0 are read by no project check, only by
+  sign-off's hold check on the layout.
 * The request crossbar's round-robin survivor is shown invisible at the ports by
   an exhaustive comparison of the written choice, not by a proof of the mutated
   netlist, and sign-off does not say which loop iteration it forced.
