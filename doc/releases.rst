@@ -2,16 +2,17 @@ Liger-OLM release history
 =========================
 
 Release 1.0 is the block at the specification's 850 MHz. Release 1.1 adds the
-read-only register BANK_STATUS, which shows the poisoned and live banks, as a functional ECO on the routed layout of release 1.0. Release 2.0 is
-a 1.0 GHz speed grade of release 1.1, laid out again from synthesis on with the
-same function, abstract and pins. Release 2.1 is the grade's tape-out base: release
-2.0 laid out again with 48 groups of spare cells, so that a later fix can be made
-in the metal layers alone. Release 2.2 is the first such fix: the read-only register
-REVISION (0x08, reads 0x0202), wired from 11 of release 2.1's spare gates in M1 to
-M5 and V1 to V4, with every cell, the clock tree and the upper masks of 2.1 kept.
-Release 3.0 is the grade's power respin: clock gates in the RTL, a new layout from
-synthesis on with 2.1's spare step, REVISION reading 0x0300, and the abstract, pins
-and timing targets of 2.2, at 73.6 mW against 83.2 mW.
+read-only register BANK_STATUS, which shows the poisoned and live banks, as a
+functional ECO on the routed layout of release 1.0. Release 2.0 is a 1.0 GHz speed
+grade of release 1.1, laid out again from synthesis on with the same function,
+abstract and pins. Release 2.1 is the grade's tape-out base: release 2.0 laid out
+again with 48 groups of spare cells, so that a later fix can be made in the metal
+layers alone. Release 2.2 is the first such fix: the read-only register REVISION
+(0x08, reads 0x0202), wired from 11 of release 2.1's spare gates in M1 to M5 and V1
+to V4, with every cell, the clock tree and the upper masks of 2.1 kept. Release 3.0
+is the grade's power respin: clock gates in the RTL, a new layout from synthesis on
+with 2.1's spare step, REVISION reading 0x0300, and the abstract, pins and timing
+targets of 2.2, at 73.6 mW against 83.2 mW.
 
 Every release is rebuilt and signed off by ``make release`` beside the later
 ones, so each release's layout and figures stay reproducible from the
@@ -25,10 +26,10 @@ The figures of release 1.0 come from the run release-1.0, ``make signoff`` from 
 clean checkout of commit 62c58cd with an empty ``build/`` (Sign-off runs, section
 release-1.0). Those of release 1.1 come from the run release-1.1, ``make release``
 from a clean checkout of commit af7ecb4 with an empty ``build/``, which rebuilt
-release 1.0 unchanged and signed off both layouts with the release bars (Release
-1.1 ECO runs, section release-1.1). Those of release 2.0 come from the run release-2.0,
-``make release`` from a clean checkout of commit 5605706 with an empty ``build/``, which
-rebuilt and signed off releases 1.0, 1.1 and 2.0 (Release 2.0 runs, section
+release 1.0 unchanged and signed off both layouts with the release bars (Release 1.1
+ECO runs, section release-1.1). Those of release 2.0 come from the run release-2.0,
+``make release`` from a clean checkout of commit 5605706 with an empty ``build/``,
+which rebuilt and signed off releases 1.0, 1.1 and 2.0 (Release 2.0 runs, section
 release-2.0). Those of release 2.1 come from the run release-2.1, ``make release``
 from a clean checkout of commit 61ab22e with an empty ``build/``, which rebuilt and
 signed off releases 1.0, 1.1, 2.0 and 2.1 with their records compared (Release 2.1
@@ -40,19 +41,18 @@ first four to their earlier final DEFs (Release 2.2 runs, section release-2.2), 
 its DRC coverage from four further draws on the same layout. The run release-2.2b
 repeated ``make release`` on a clean checkout of commit 0d939ab, the last commit
 that changes a script, and rebuilt the same five final DEFs with the same figures
-(Release 2.2 runs, section release-2.2b). Each run ended with SIGNOFF PASS for every release that it signed
-off, and every check of the project's own passed. The figures of release 3.0 come
-from the run p30-6 on commit 9f80f91: its layout, its whole sign-off run with
-``--record`` (SIGNOFF PASS) and the project's own checks on it (Release 3.0 runs).
-The run release-3.0b, ``make release`` from a clean checkout of commit 6f33c45,
-which changes the view comparison and no layout, rebuilt all six releases to the
-same final DEFs and figures, ended with SIGNOFF PASS and its record compared for
-each of them, and passed every one of its 75 steps. The port arcs by port group
-come from its view comparison, and the split of each port's path (run arcs-1)
-from ``make respin-port-arcs`` on the same layouts. The
-2.2 power figures in the 3.0 rows come from the run power-2.2 on the release-2.2
-layout. Figures that involve an SRAM rest on its typical-only Liberty and
-are estimates.
+(Release 2.2 runs, section release-2.2b). Each run ended with SIGNOFF PASS for every
+release that it signed off, and every check of the project's own passed. The figures
+of release 3.0 come from the run p30-6 on commit 9f80f91: its layout, its whole
+sign-off run with ``--record`` (SIGNOFF PASS) and the project's own checks on it
+(Release 3.0 runs). The run release-3.0b, ``make release`` from a clean checkout of
+commit 6f33c45, which changes the view comparison and no layout, rebuilt all six
+releases to the same final DEFs and figures, ended with SIGNOFF PASS and its record
+compared for each of them, and passed every one of its 75 steps. The port arcs by
+port group come from its view comparison, and the split of each port's path (run
+arcs-1) from ``make respin-port-arcs`` on the same layouts. The 2.2 power figures in
+the 3.0 rows come from the run power-2.2 on the release-2.2 layout. Figures that
+involve an SRAM rest on its typical-only Liberty and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,8 @@ are estimates.
      - 36,474 at 1000 ps, 139 clock gates
    * - DRC, LVS, routing
      - clean
-     - 0 violations in 63 of 315 DRC windows (128 over five draws), LVS by tracing, the kit has no deck
+     - 0 violations in 63 of 315 DRC windows (128 over five draws), LVS by
+       tracing, the kit has no deck
      - 0 violations in 63 windows
      - 0 violations in 63 windows (112 over three draws)
      - 0 violations in 63 windows (172 over 13 draws)
@@ -232,7 +233,8 @@ are estimates.
      - kept, with 181 listed exceptions (176 swept cells, 5 cells sized up and moved)
      - pins, pin order and outline kept against 1.1
      - pins, pin order and outline kept against 2.0
-     - ports, clock tree, placement, base layers, pins, pin order, outline and V5 to V9 kept against 2.1
+     - ports, clock tree, placement, base layers, pins, pin order, outline and
+       V5 to V9 kept against 2.1
      - ports, pins, pin order and outline kept against 2.2
    * - Mean register clock arrival at SS and FF against 1.1's (project check)
      - within 10 ps
@@ -403,6 +405,57 @@ Sign-off of each release
 * No sign-off item is pending, and no locked limit was found to misstate the
   requirements.
 
+
+Open items in detail
+--------------------
+
+Release 3.0's first plan held every Liberty port arc within 10 ps of 2.2's. No
+layout built anew can hold that bound (Liger-OLM design review, finding 46), so it
+was withdrawn: the view comparison now holds the whole abstract and reports the
+port arcs by port group. These items stay open:
+
+* The request crossbar's round-robin mutant (108) is not reliably settled. In the
+  run release-2.2b it survived on all five layouts, in the run release-2.2
+  sign-off proved it equivalent on 1.0 and left it surviving on 1.1, 2.0, 2.1 and
+  2.2, in release-2.1 it was proved on 1.0, 1.1 and 2.1, and the earlier release
+  runs left it surviving on every layout. An exhaustive comparison over its 64
+  inputs (``make round-robin``) shows that, forced at port 0 or 1, it changes the
+  choice only where no port requests, so no output can show it, but that is no
+  proof of the mutated netlist, so it stays listed (Verification, section
+  Coverage and mutants).
+* Verification, section Known weaknesses, lists what is known and not fixed. A seed
+  or enable write cannot see a live entry in a bank that holds a poisoned one, and
+  from release 1.1 BANK_STATUS shows such a bank but cannot tell a real live entry
+  from the poisoned one. An entry left idle without LAST takes one to two epochs
+  before another flow can take it over, and the two-bit idle stamp looks young
+  again after 4k epochs. Some queue flops sit in the bank channels. The
+  ``+test=config`` round that catches the ``in_flight`` mutant times a reply that the
+  interface leaves open. The bench's window for BANK_STATUS reads during traffic is
+  wider than the interface's. From release 2.2: software on 2.1 or earlier can only
+  learn the release by a read of 0x08, which counts a protocol error; the random
+  runs seldom read 0x08; the spare report's limit of 25 um judges complete groups,
+  not what is left (it now reports the reach left by kind, 24.3 um at worst for
+  NAND2, NOR2, AND2 and OR2 in run spares-left); and
+  the mask list counts M1, where only via pads moved.
+* The gate list of 2.2 and its cases (``make metal-gates-case``), the DRC windows
+  with changed wiring and ``make spare-scan-sim-case`` need the routed 2.1 layout,
+  so they run in ``make signoff`` or by hand, not in CI.
+* Sign-off's DRC checks a draw of 63 of the die's 315 windows a run. Five draws on
+  the release-1.0 layout covered 128, so 187 windows were never checked. The 1.1
+  layout was checked in the same 63 windows only, and the 2.0 layout in
+  112 windows over three draws. The 2.1 layout, which is taped out, was checked
+  in 172 windows over 13 draws, all clean; the 143 never drawn are listed with
+  their signal wiring in Release 2.1 runs, section DRC draws on the 2.1 layout.
+  The 2.2 layout was checked in 129 windows over five draws, every window with
+  changed wiring among them, and 186 were never drawn. The 3.0 layout, the next
+  tape-out base, was checked in 174 windows over 13 draws, all clean; the 141
+  never drawn are listed in Release 3.0 runs, section DRC draws on the 3.0 layout.
+* Every slack, power and IR figure that involves an SRAM rests on its typical-only
+  Liberty and is an estimate. Sign-off adds the specification's 5 mW to each SRAM's
+  Liberty power, so IR is taken at about 7.3 mW an SRAM at 850 MHz and 7.7 mW at
+  1.0 GHz. Liger-OLM integration notes, section SRAM timing margins, gives the
+  room in the SRAM's timing. The three SPEF views are equal, because the kit has
+  one set of RC rules, and the GDS holds the SRAMs as empty cells.
 
 Release 1.0
 -----------
@@ -645,9 +698,9 @@ Make targets
    * - ``make test``
      - the landing checks that CI runs: sign-off's lock, design, bench, coverage and
        mutants checks, the same on the patched release 1.1 copy, synthesis, the
-       cell report and its failing cases, the LEF check's failing case, the round-robin comparison, layout through global
-       placement, the floorplan check, the equivalence proof of the placed netlist
-       and sign-off's early check on the placed DEF, then the release 2.0 sources
+       cell report and its failing cases, the LEF check's failing case, the
+       round-robin comparison, layout through global placement, the floorplan
+       check, the equivalence proof of the placed netlist and sign-off's early check on the placed DEF, then the release 2.0 sources
        and their failing case, synthesis at 1000 ps, placement, floorplan check,
        equivalence proof and early check, and the release 2.1 placement with its
        spare report, the report's failing cases and the chain check with its
