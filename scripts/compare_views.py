@@ -13,7 +13,7 @@ import statistics
 import sys
 from pathlib import Path
 
-from check_lef import LefError, Tokens, number
+from check_lef import LefError, Tokens, free_pieces, number
 from liberty_text import group_after
 
 
@@ -233,16 +233,8 @@ def edge_order(abstract):
 # M7 tracks left open between the obstructions, as x ranges over the whole height
 def open_groups(abstract):
     width = abstract["size"][0]
-    blocked = sorted((x0, x1) for x0, _, x1, _ in abstract["obstructions"].get("M7", []))
-    groups = []
-    position = 0
-    for low, high in blocked:
-        if low > position:
-            groups.append((position, low))
-        position = max(position, high)
-    if position < width:
-        groups.append((position, width))
-    return groups
+    blocked = [(x0, x1) for x0, _, x1, _ in abstract["obstructions"].get("M7", [])]
+    return free_pieces(0, width, blocked)
 
 
 def compare_abstracts(before, after, show):
