@@ -46,7 +46,7 @@ release that it signed off, and every check of the project's own passed. The fig
 of release 3.0 come from the run p30-6 on commit 9f80f91: its layout, its whole
 sign-off run with ``--record`` (SIGNOFF PASS) and the project's own checks on it
 (Release 3.0 runs). The run release-3.0b, ``make release`` from a clean checkout of
-commit 6f33c45, which changes the view comparison and no layout, rebuilt all six
+commit a1486b7, which changes the view comparison and no layout, rebuilt all six
 releases to the same final DEFs and figures, ended with SIGNOFF PASS and its record
 compared for each of them, and passed every one of its 75 steps. The port arcs by
 port group come from its view comparison, and the split of each port's path (run
@@ -202,7 +202,8 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 30 of 30, 19 of 20
      - 30 of 30, 20 of 20 (108 proved equivalent in this run)
      - 30 of 30, 19 of 20
-     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20 (19 of 20 in release-3.0b, the round-robin mutant
+       as 102)
    * - ECO cells added (goal ``cells_added``)
      - at most 590, twice the first patch's estimate
      -
@@ -398,7 +399,7 @@ Sign-off of each release
   REVISION value changed, and the port registers' clock lies within 8 ps of 1.1's.
   The whole abstract is 2.2's, and the chip re-times with 3.0's own views, whose
   port arcs are reported by port group. The run release-3.0b (``make release``,
-  clean checkout of 6f33c45) signed off all six releases with the release bars and
+  clean checkout of a1486b7) signed off all six releases with the release bars and
   compared records, the five earlier ones to their earlier final DEFs, and passed
   all 75 steps. CI passes with the 3.0 function check, synthesis and the view
   comparison's failing cases.
@@ -415,9 +416,11 @@ was withdrawn: the view comparison now holds the whole abstract and reports the
 port arcs by port group. These items stay open:
 
 * The request crossbar's round-robin mutant (108) is not reliably settled. In the
-  run release-2.2b it survived on all five layouts, in the run release-2.2
-  sign-off proved it equivalent on 1.0 and left it surviving on 1.1, 2.0, 2.1 and
-  2.2, in release-2.1 it was proved on 1.0, 1.1 and 2.1, and the earlier release
+  run release-3.0b sign-off proved it equivalent on 1.0 and left it surviving on
+  1.1, 2.0, 2.1, 2.2 and 3.0 (as mutant 102 of 3.0's draw, where p30-6 caught
+  20 of 20). In the run release-2.2b it survived on all five layouts, in the run
+  release-2.2 sign-off proved it equivalent on 1.0 and left it surviving on 1.1,
+  2.0, 2.1 and 2.2, in release-2.1 it was proved on 1.0, 1.1 and 2.1, and the earlier release
   runs left it surviving on every layout. An exhaustive comparison over its 64
   inputs (``make round-robin``) shows that, forced at port 0 or 1, it changes the
   choice only where no port requests, so no output can show it, but that is no
@@ -610,7 +613,7 @@ changed nets traced on their layers.
 Release 3.0
 -----------
 
-Release 3.0 is commit 6f33c45, signed off by the run release-3.0b from a clean
+Release 3.0 is commit a1486b7, signed off by the run release-3.0b from a clean
 checkout. Its layout was first built and signed off by the run p30-6 on commit
 9f80f91, and again by the run release-3.0 from a clean checkout of that commit.
 The later commits add the port-arc report (``make respin-port-arcs``, run arcs-1)

@@ -655,7 +655,10 @@ a gate's test pin held low and the load conditions of the result, modify and
 FIFO registers held high, each of which shows only when ``scan_en`` opens a
 gate. The survivor of the whole run is the request crossbar's round-robin
 mutant that earlier releases also left (first loop's condition stuck at 1),
-which changes the choice only when no port requests the bank.
+which changes the choice only when no port requests the bank. The release run
+release-3.0b left it surviving on the 3.0 layout too, as mutant 102 of 3.0's
+draw (19 of 20 in control logic), and on 1.1 to 2.2 as mutant 108; it proved
+it equivalent on 1.0 alone.
 
 Five mutants of the new enables were also made by hand on copies of the 3.0
 RTL, since the draws had picked none of them, and run through the bench:

@@ -394,6 +394,16 @@ without the SRAMs. The records below the table give the cause and the fix.
      - not run
      - not run
      - not run
+   * - release-3.0b
+     - as p30-6, clean checkout of commit a1486b7 (view comparison by port group)
+     - ``make release``: six sign-off runs with the release bars (PASS, records
+       compared), all 75 steps PASS, the six final DEFs of release-3.0
+     - +66.8
+     - 0
+     - +15.5
+     - 36 tracks
+     - 0
+     - 5,922
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -437,6 +447,14 @@ with the 184 cells of the functional patch marked in red, without wiring, fill
 or the layers above M5. Most sit around the configuration unit, west of the
 middle band, and a few lie toward the banks whose flags they read.
 
+``olm_slice_3_0_gates.png`` is made by ``make respin-picture`` from the final DEF
+of run p30-6, with the 131 new clock gates marked in red in the same way.
+
+``olm_slice_3_0_overview.png`` is the final layout of run p30-6 (equal to
+release-3.0's) without wiring or fill, from ``make respin-layout-picture
+PICTURE_DEF=build/respin/flow/results/final.def``, 700 pixels wide, with the same
+marks as ``olm_slice_overview.png``. The README shows it.
+
 Records
 -------
 
@@ -450,4 +468,4 @@ Records
 * Release 2.0, the 1.0 GHz grade (g1000-0 to g1000-2, release-2.0): `Release 2.0 runs <grade_1000.rst>`_.
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
-* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1): `Release 3.0 runs <respin_3_0.rst>`_.
+* Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1, release-3.0b): `Release 3.0 runs <respin_3_0.rst>`_.

@@ -488,10 +488,71 @@ which put the port registers and port buffers at 2.2's places, moved the arcs
 further, because the tree and the buffers around them were new. Moving the
 request entries' clock by 6 ps would shift one group's mean, not the spread.
 What a new layout can hold, and 3.0 holds, is the port registers' mean clock
-arrival (within 8 ps of 1.1's) and the port budgets. The bound stays open and
-``make signoff`` and ``make release`` still fail on it.
+arrival (within 8 ps of 1.1's) and the port budgets. At this run the bound
+was still in place, and ``make signoff`` and ``make release`` failed on it;
+release-3.0b below runs without it.
 
 The script's refusals were seen once each: ``port_arc_groups.py`` stops on a
 path table with a line of five words (``FAIL ... line 6 not parsed``) and on
 a path table given as Liberty (``FAIL no port arc or path``), and
 ``port_paths.tcl`` stops on a missing SPEF (``FAIL no parasitics``).
+
+release-3.0b: make release with the view comparison by port group
+-----------------------------------------------------------------
+
+After arcs-1 the plan withdrew the 10 ps bound on every port arc. Commit
+a1486b7 compares the whole abstract of 3.0 with 2.2's and reports the port
+arcs by port group with no bound per arc (``make compare-views`` for 3.0); it
+changes no layout, RTL or constraint. ``make release`` on a clean clone of
+a1486b7 with an empty ``build/`` took 168 minutes, beside CI on the same
+commit. It rebuilt every release and passed all 75 of its steps, ending with
+``signoff: PASS`` and exit status 0. The six final DEFs are those of
+release-3.0 (MD5 ``6d253ca6...`` for 1.0, ``3130c0d9...`` 1.1,
+``f8a9010d...`` 2.0, ``3c55893c...`` 2.1, ``38894609...`` 2.2 and
+``7993d814...`` 3.0), and each sign-off run passed with the release bars and
+its record compared (19 of 19 figures, 20 of 20 for 3.0)::
+
+   signoff: the run ended with SIGNOFF PASS olm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_2_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_2_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: the run ended with SIGNOFF PASS olm_slice_3_0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The figures of 3.0 equal those of p30-6 (setup +66.8 ps at SS, hold +15.5 ps
+at FF, power 73.649 mW, standard cells 15.715 mW, IR drop 0.58%), but for the
+mutant check below. The view comparison of 3.0 against 2.2 at SS, excerpt
+(the rise tables of the clock-to-output and constraint groups)::
+
+   compare_views: abstract of 415 signal and 2 supply pins, 415 pins on 4 edges, 25 open M7 groups, 0 differences
+   compare_views: the pin blocks are written in another order in the file, which no LEF reader depends on
+   compare_views: group                                       n         before          after               worst before                worst after mean move  over
+   compare_views: gnt*_data / rising_edge / cell_rise       128   433.9   28.2   435.5   29.1   508.8      gnt1_data[29]   515.7      gnt1_data[31]      +1.6    83
+   compare_views: gnt*_valid / rising_edge / cell_rise        4   412.8   24.3   421.3   25.5   451.9         gnt0_valid   448.3         gnt2_valid      +8.5     4
+   compare_views: req*_data / hold_rising / rise_constraint  224   132.3   15.3   124.3   12.8   174.6      req2_data[62]   158.1      req1_data[18]      -8.0   138
+   compare_views: req*_data / setup_rising / rise_constraint  224   -47.6   19.0   -30.5   14.4   -13.4      req0_data[46]     6.7      req2_data[41]     +17.2   162
+   compare_views: req*_ready / rising_edge / cell_rise        4   484.8   22.3   475.7    2.3   508.9         req0_ready   478.7         req0_ready      -9.1     4
+   compare_views: scan_out / rising_edge / cell_rise          8   437.2   65.7   402.1   47.1   518.0        scan_out[3]   491.9        scan_out[1]     -35.1     7
+   compare_views: 1528 port arc tables in 36 groups, 1020 moved by more than 10.0 ps (reported, no bound per arc; mean and standard deviation over the group, ps)
+   compare_views: PASS
+
+and 837 tables over 10 ps at TT, 713 at FF, both PASS. The faulty copies of
+3.0's views (``make respin-compare-views-case``) each failed::
+
+   view faults: unchanged: comparison passed, as expected (no FAIL line)
+   view faults: grant_pin_moved: comparison failed, as expected (compare_views: FAIL pin gnt3_data[0] moved from (147.876, 87.408) to (147.876, 87.456))
+   view faults: grant_pin_layer: comparison failed, as expected (compare_views: FAIL pin gnt3_data[0] layer M4 -> M6)
+   view faults: outline: comparison failed, as expected (compare_views: FAIL outline: 147.96 BY 206.28 -> 148.014 BY 206.28)
+   view faults: m7_group_closed: comparison failed, as expected (compare_views: FAIL obstructions on M7 differ: 24 -> 25 rectangles)
+   view faults: supply_strap_dropped: comparison failed, as expected (compare_views: FAIL supply pin VDD shape differs)
+   view faults: PASS the unchanged copy passed and all 11 faulty copies failed
+
+The mutant check again left the request crossbar's round-robin mutant
+(first loop's condition stuck at 1) on five of the six layouts: sign-off
+proved it equivalent on 1.0 (30 of 30, 20 of 20) and left it surviving as
+mutant 108 on 1.1, 2.0, 2.1 and 2.2 and as mutant 102 of 3.0's draw (30 of
+30, 19 of 20 each), where p30-6 had caught 20 of 20 with one more proved
+equivalent. Every mutant figure stays above its bar, and the item stays open.
+
+CI on the same commit (``.ci/run`` on a clean clone, empty home) passed 33 of
+33 steps in 1,286 s, the release run beside it.
