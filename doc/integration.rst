@@ -270,6 +270,16 @@ of setup slack at SS. ``make scan-sim`` flushes a pattern through every chain
 of the final netlist and traces each chain's inversion (Verification, section
 Project checks).
 
+In the kit's Liberty, a clock gate whose test enable is held high passes no
+clock to the timer, and the shift constraints hold ``scan_en`` at 1. A
+chip-level ``shift`` run with the block's shift constraints and the kit's
+views therefore leaves every register behind the block's clock gates without
+a clock, and it reports no warning. In release 3.0 these are the 6,700 of the
+7,283 flip-flops and the eight SRAM clock pins that sit behind its 139 clock
+gates. The block's own sign-off times them. At the chip, either time only the
+block's boundary in ``shift`` and rely on the block's sign-off inside it, or
+use a clock gate view that passes the clock while the test enable is high.
+
 
 Reset
 -----
@@ -343,7 +353,8 @@ presented.
      - Sends the same request again after a back-off, with the same FIRST
        mark, sequence and thread. RETRY lasts while the packet's FIRST
        predecessor has not arrived, while the window is full, while another
-       flow holds the entry, or for up to two epochs while a FIRST take-over
+       flow's entry is live, which has no bound while that flow always has a
+       packet unfinished, or for up to two epochs while a FIRST take-over
        waits for an idle entry to age.
    * - LATE
      - Drops the packet or hands it to software.
@@ -947,7 +958,9 @@ steps.
      - ``olm_slice_func.sdc``, ``olm_slice_shift.sdc``
      - Each mode's constraints as the timer holds them behind the clock tree,
        with the port budgets resolved against the tree
-     - The timing netlist's pin names
+     - The timing netlist's pin names. With the kit's clock gate view, the
+       ``shift`` constraints clock no register behind a clock gate, so use
+       them for the block's boundary only (section Clock, modes and scan).
    * - Cell report
      - ``olm_slice_cells.txt``
      - The cell report of the LVS netlist and the final DEF's components

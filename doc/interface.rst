@@ -73,7 +73,7 @@ Ports
      - south
      - Scan chain outputs, tied low in the RTL
 
-The module has one parameter, ``QUEUE_DEPTH`` (default 8, allowed 4 to 8),
+The module has one parameter, ``QUEUE_DEPTH`` (default 8, allowed 6 to 8),
 which changes throughput but nothing else that is defined here.
 
 A request is transferred on a rising edge of ``clk`` at which ``reqN_valid``
@@ -212,8 +212,8 @@ or, if it waits in a slot, a GRANT later from the operation that advances
 taken effect, or RETRY, LATE or ERROR. A RELEASE gets no reply unless it is
 refused. An operation therefore gives at most two replies, and two only when a
 PASS advances ``ns`` onto a waiter. The bank then sends the waiter's GRANT
-first and the passer's DONE one cycle later. Replies of one bank keep the
-order of its operations.
+first and the passer's DONE one cycle later, or later when a grant port is
+busy. Replies of one bank keep the order of its operations.
 
 
 Hash
@@ -509,7 +509,8 @@ other register, and a write to BANK_STATUS or REVISION, replies ERROR with the r
 thread and sequence and adds one to the protocol counter. Release 1.0 has no
 BANK_STATUS, so a read of 0x03 gives ERROR there, and releases up to 2.1 have no
 REVISION, so a read of 0x08 gives ERROR there. A staged low seed half is not visible, and it
-stays staged until a SEED_HI write is accepted.
+takes effect only with an accepted SEED_HI write. An accepted SEED_HI does not
+clear the staged half.
 
 A SEED_HI or BANK_ENABLE write moves every lock to another entry, so it runs
 in these steps:
@@ -710,16 +711,19 @@ Latency
 -------
 
 An operation that meets no other request for its bank or its grant port is
-accepted at E0 and its reply is set at E5 (*Liger-OLM design*, section
+accepted at E0 and its reply is set at E5. The reply is set at E6 instead
+when the bank's previous operation reads the SRAM at E2 or writes it at E3,
+which moves this operation's read to E4 (*Liger-OLM design*, section
 *Pipeline*). This holds for a reply to the requester and for the GRANT that a
-RELEASE or PASS produces for a waiter. The DONE that answers a PASS is set
-one cycle later, at E6, whether or not the PASS also granted a waiter, so a
+RELEASE or PASS produces for a waiter. The DONE that answers a PASS is set one
+cycle later, at E6 or E7, whether or not the PASS also granted a waiter, so a
 waiter's GRANT from a PASS leaves one cycle before the passer's DONE. The
-release-to-grant figure is 5 or
-6 cycles, from the edge that accepts the RELEASE to the edge that sets
-``gnt_valid`` for the next waiter. A configuration read and the writes that
-reply at once take a few cycles. Under load no reply latency is specified
-beyond round-robin fairness at each bank and each grant port, and every
+release-to-grant figure is 5 cycles on an idle bank, and 6 when the bank's
+previous operation is still in its pipeline and moves the read in this way,
+from the edge that accepts the RELEASE to the edge that sets ``gnt_valid``
+for the next waiter. A configuration read and the writes that reply at once
+take a few cycles. Under load no reply latency is specified beyond
+round-robin fairness at each bank and each grant port, and every
 accepted request that is due a reply gets it.
 
 When every grant port takes each reply as it comes, an accepted lock

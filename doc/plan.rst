@@ -82,7 +82,7 @@ Units
        per bank per cycle
    * - ``olm_bank``
      - 8
-     - Request queue of ``QUEUE_DEPTH`` entries, SRAM read and write slots,
+     - Request queue of ``QUEUE_DEPTH`` entries, SRAM reads and writes,
        forwarding, grant FIFO of four replies, table initialisation, live-entry
        count, poisoned flag, clock gate
    * - ``olm_modify``
@@ -105,7 +105,7 @@ Units
      - Wrapper around the ASAP7 integrated clock gate
 
 ``QUEUE_DEPTH`` is the one parameter of ``olm_slice``. Its default is 8 and
-the allowed range is 4 to 8 (see `Throughput and queue depth`_).
+the allowed range is 6 to 8 (see `Throughput and queue depth`_).
 
 
 Pipeline
@@ -126,46 +126,48 @@ A request moves through the slice on six clock edges.
    * - E2
      - The crossbar writes the winner into the bank's queue.
    * - E3
-     - The SRAM captures the read of the entry, or at E4 if E3 is a write
-       slot of that bank.
+     - The SRAM captures the read of the entry, or at E4 if the bank's
+       previous operation reads the SRAM at E2 or writes it at E3.
    * - E4
      - The modify result, the reply and the counter events are registered in
        the bank, and the reply enters the grant FIFO.
    * - E5
      - The grant crossbar loads the reply into the grant port register.
 
-Each bank has one single-port SRAM and uses it in alternating read and write
-slots, set by a phase flop that toggles on every cycle in which the bank's
-clock runs. A bank therefore completes one operation every two cycles. A read
-is issued on a read slot when the queue holds a request, the bank is not
-initialising and its grant FIFO has room for two more replies, counting a
-second reply of the operation before it that is still to come. A PASS that
-grants a waiter gives two replies. The GRANT enters the FIFO with the result,
-and every DONE enters it one cycle later from the operation register, so the
-reply choice on the modify path and the release-to-grant time are unchanged. The
-SRAM read
-data goes straight into ``olm_modify``, whose result is registered at the
-next edge.
+Each bank has one single-port SRAM. A read is issued at an edge when the
+queue holds a request, the bank is not initialising, no write of the bank is
+due at that edge, the previous edge was not a read, and the grant FIFO has
+room for two more replies, counting a second reply of the operation before it
+that is still to come. An idle bank therefore reads as soon as a request
+reaches its queue, and under load reads and writes alternate, so a bank
+completes one operation every two cycles. A PASS that grants a waiter gives
+two replies. The GRANT enters the FIFO with the result, and every DONE enters
+it one cycle later from the operation register, so the reply choice on the
+modify path and the release-to-grant time are unchanged. The SRAM read data
+goes straight into ``olm_modify``, whose result is registered at the next
+edge.
 
-The write of an operation is issued on the next write slot after its result
-is registered (read at edge c, result at c+1, write at c+3), whether or not
-another operation follows. The next operation, if there is one, has
-therefore read the SRAM before that write. The modify result register always holds the latest
-computed entry and its index, and a read whose index matches it takes the
-register instead of the SRAM data. One level of forwarding is enough, because
-a write lands before the read of the second operation after it. The register's valid
-bit is cleared by reset and at the start of every table clear, so a read
-after a clear never forwards an entry from before it.
+The write of an operation is issued two edges after its result is registered
+(read at edge c, result at c+1, write at c+3), whether or not another
+operation follows. No read is issued at c+1 or c+3, so the next operation
+reads at c+2, before that write, or from c+4 on. The modify result register
+always holds the latest computed entry and its index, and a read whose index
+matches it takes the register instead of the SRAM data. One level of
+forwarding is enough, because a write lands before the read of the second
+operation after it. The register's valid bit is cleared by reset and at the
+start of every table clear, so a read after a clear never forwards an entry
+from before it.
 
 An uncontended RELEASE is accepted at E0 and the grant it produces for the
 next waiter is set on the grant port at E5. Release to next grant is
-therefore 5 cycles, or 6 when the request reaches the bank on a write slot,
-against the specification's limit of 9 cycles from port register to port
-register. The SRAM read sits inside that path and cannot be pipelined away,
-so the modify step is held to one cycle. Up to three registers may be added
-on crossbar wires if placement calls for them. They go on the grant crossbar
-first, where they cost no throughput, and every register on the request
-crossbar's credit loop raises the minimum ``QUEUE_DEPTH`` by one.
+therefore 5 cycles on an idle bank, and 6 when the bank's previous operation
+reads the SRAM at E2 or writes it at E3, against the specification's limit of
+9 cycles from port register to port register. The SRAM read sits inside that
+path and cannot be pipelined away, so the modify step is held to one cycle.
+Up to three registers may be added on crossbar wires if placement calls for
+them. They go on the grant crossbar first, where they cost no throughput, and
+every register on the request crossbar's credit loop raises the minimum
+``QUEUE_DEPTH`` by one.
 
 
 Lock entries and memories
@@ -726,16 +728,16 @@ uniform banks.
      - 2.71
 
 Each register on the request crossbar's credit loop costs about 0.2
-operations per cycle at depth 4, and a deeper queue wins it back. The
-rule is therefore that ``QUEUE_DEPTH`` is at least 4 plus one for each
-register on the request crossbar's credit loop. Depths of 2 and 3 miss the
-target and are not allowed. The workload run measures the figure on the RTL
-(``FIGURE ops_per_cycle``). Repeated with the RTL's default depth set to
-4, 6 and 8, the ``+test=workload`` run gave 2.83, 3.03 and 3.15 operations per
-cycle. The request crossbar has no register on
-its credit loop, so the rule allows any depth from 4, and ``QUEUE_DEPTH`` is
-set to 8: it is the only allowed depth with margin on the throughput target,
-and it comes nearest the cell estimate (34,664 cells at synthesis).
+operations per cycle at depth 4, and a deeper queue wins it back. The model
+is optimistic, so the least depth is taken from the RTL. The workload run
+measures the figure there (``FIGURE ops_per_cycle``). Repeated with the RTL's
+default depth set to 4, 6 and 8, the ``+test=workload`` run gave 2.83, 3.03
+and 3.15 operations per cycle. Depth 4 misses the target, 6 reaches it and 5
+was not run. The rule is therefore that ``QUEUE_DEPTH`` is at least 6 plus
+one for each register on the request crossbar's credit loop. The request
+crossbar has no register on its credit loop, so the allowed range is 6 to 8,
+and ``QUEUE_DEPTH`` is set to 8: it has the most margin on the throughput
+target, and it comes nearest the cell estimate (34,664 cells at synthesis).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
