@@ -120,10 +120,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb | $(FLOW_OWNER)
 # ECO on the routed database. It repairs with the flow's margins, routes the changed
 # nets and saves 5_4_eco.odb, or a copy of 5_route.odb when nothing needs repair.
 # ECO_HOLD_MARGIN in ps overrides HOLD_SLACK_MARGIN for this stage alone.
+# ECO_FREE_PORTS names ports whose case analysis is lifted while slew and load
+# are repaired.
 ECO_HOLD_MARGIN ?=
+ECO_FREE_PORTS ?=
 ECO_SETTINGS := $(BUILD)/stamps/$(FLOW_STAMP)eco.settings
 ECO_MODES = func $(CURDIR)/$(FUNC_SDC) shift $(CURDIR)/constraints/$(TOP)_shift.sdc
-ECO_RUN = ECO_MODES="$(ECO_MODES)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ECO_RUN = ECO_MODES="$(ECO_MODES)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FREE_PORTS="$(ECO_FREE_PORTS)" \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
@@ -132,6 +135,7 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 $(ECO_SETTINGS): FORCE
 	@mkdir -p $(@D)
 	@echo "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@.new
+	@$(if $(ECO_FREE_PORTS),echo "ECO_FREE_PORTS=$(ECO_FREE_PORTS)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/stamps/$(FLOW_STAMP)eco.sha: $(ECO_SETTINGS)
