@@ -92,6 +92,79 @@ foreach inst [$block getInsts] {
 # so it runs only when one misses. Pins are not swapped and buffers are not
 # removed, so that every changed net touches a changed cell.
 global_route -start_incremental
+
+# Free the listed ports of their case analysis while slew and load are checked.
+# The timer gives a net held constant no slew, but sign-off still holds such a
+# tree (scan_en's) to the slew limit. The tree stage keeps repair off that tree,
+# so each driver over the limit is sized up here, one drive step a round, and
+# each mode's constraints are read again after.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {name} {
+  if {![regexp {^([A-Z]+)x([0-9]+)(p[0-9]+)?(f?)_(.+)$} $name -> kind drive fraction flavour suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${kind}x(\[0-9\]+)f?_${suffix}\$" [$master getName] -> other]
+          && $other > $drive && $other < $best_drive
+          && [lsearch -glob $::env(DONT_USE_CELLS) [$master getName]] < 0} {
+        set best [$master getName]
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+set free_ports {}
+if {[info exists ::env(ECO_FREE_PORTS)]} {
+  set free_ports $::env(ECO_FREE_PORTS)
+}
+if {[llength $free_ports]} {
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $free_ports]
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set violators [slew_violators]
+    puts "eco: $free_ports free, round $round: [llength $violators] pins over the slew limit"
+    if {![llength $violators]} {
+      break
+    }
+    set drivers {}
+    foreach pin $violators {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      set stronger [stronger_master [[$inst getMaster] getName]]
+      if {$stronger eq ""} {
+        error "eco: no stronger cell for $name ([[$inst getMaster] getName])"
+      }
+      puts "eco: $name [[$inst getMaster] getName] -> $stronger"
+      replace_cell $name $stronger
+    }
+  }
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    read_sdc -mode $mode $sdc
+  }
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose

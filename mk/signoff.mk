@@ -70,10 +70,11 @@ signoff:
 	$(MAKE) --no-print-directory spare-final
 	$(MAKE) --no-print-directory metal-final
 	$(MAKE) --no-print-directory respin-final
+	$(MAKE) --no-print-directory takeover-final
 	@set -o pipefail; $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS:%=signoff-step-%) \
 	  $(SIGNOFF_ECO_STEPS:%=signoff-eco-step-%) $(SIGNOFF_GRADE_STEPS:%=signoff-grade-step-%) \
 	  $(SIGNOFF_SPARE_STEPS:%=signoff-spare-step-%) $(SIGNOFF_METAL_STEPS:%=signoff-metal-step-%) \
-	  $(SIGNOFF_RESPIN_STEPS:%=signoff-respin-step-%) 2>&1 | \
+	  $(SIGNOFF_RESPIN_STEPS:%=signoff-respin-step-%) $(SIGNOFF_TAKEOVER_STEPS:%=signoff-takeover-step-%) 2>&1 | \
 	  awk '{ print } /^signoff: [^ ]+ (PASS|FAIL)$$/ { results = results $$0 "\n" } END { printf "\n%s", results }' || \
 	  { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: PASS"
