@@ -116,6 +116,16 @@ proc column_spots {logic x0 x1 y0 y1 count region} {
     puts "spare_cells: no logic in $region, groups spread over its whole height"
     set heights [list $y0 $y1]
   }
+
+  # Spread the groups evenly over the whole column where SPARE_FULL_COLUMNS is set.
+  # Repair after this step places buffers beyond the column's logic of the moment,
+  # such as hold buffers behind the scan pins at the core edge.
+  if {[info exists ::env(SPARE_FULL_COLUMNS)] && $::env(SPARE_FULL_COLUMNS) eq "1"} {
+    set heights {}
+    for {set y $y0} {$y < $y1} {set y [expr {$y + 0.5}]} {
+      lappend heights $y
+    }
+  }
   set spots {}
   foreach y [spread [lsort -real $heights] $count] {
     lappend spots [list [expr {($x0 + $x1) / 2.0}] $y $region]

@@ -40,13 +40,16 @@ $(TAKEOVER_DESIGN): $(TAKEOVER_SRC_DESIGN) mk/takeover.mk
 # Release 3.1 layout: release 3.0's settings on the 3.1 netlist. The change reaches
 # the modify logic of all eight banks, so the layout is new rather than an ECO. The
 # routed ECO also repairs the scan-enable tree's slew, which the first 3.1 layout
-# left 10.7 ps over the limit at SS behind the case analysis that hides it.
+# left 10.7 ps over the limit at SS behind the case analysis that hides it. The
+# spare step spreads each column's groups evenly over the column, since repair
+# after the step put buffers 27.5 um and 25.9 um from the nearest group, beyond
+# the channels' logic at the time of the step.
 TAKEOVER_FLOW_WORK := $(CURDIR)/$(TAKEOVER_DIR)/flow
 TAKEOVER_RESULTS = $(TAKEOVER_FLOW_WORK)/results/asap7/$(TOP)/base
 TAKEOVER_LOGS = $(TAKEOVER_FLOW_WORK)/logs/asap7/$(TOP)/base
 TAKEOVER_LAYOUT = FLOW_WORK=$(TAKEOVER_FLOW_WORK) FLOW_NETLIST=$(CURDIR)/$(TAKEOVER_NETLIST) \
 	FLOW_SDC=$(CURDIR)/$(TAKEOVER_SYNTH_DIR)/$(TOP).sdc FLOW_STAMP=takeover_flow_ FUNC_SDC=$(GRADE_FUNC_SDC) \
-	FLOW_SETTINGS="$(RESPIN_FLOW_SETTINGS)" \
+	FLOW_SETTINGS="$(RESPIN_FLOW_SETTINGS) SPARE_FULL_COLUMNS=1" \
 	FLOW_EXTRA_SCRIPTS="flow/correlated_rc.tcl flow/post_cts_grade.tcl" FLOW_PLACE_SCRIPTS="flow/spare_cells.tcl flow/floorplan.tcl" \
 	CHECK_DIR=$(TAKEOVER_DIR)/checks VIEWS_DIR=$(CURDIR)/$(TAKEOVER_DIR)/views ECO_FREE_PORTS=scan_en
 
