@@ -137,3 +137,17 @@ signoff-takeover-step-%:
 takeover-compare-views-case:
 	$(MAKE) --no-print-directory compare-views-case VIEWS_CASE_LEF=$(TAKEOVER_DIR)/views/$(TOP).lef \
 	  VIEWS_CASE_LIB=$(TAKEOVER_DIR)/views/$(TOP)_ss.lib VIEWS_CASE_DIR=$(TAKEOVER_DIR)/checks/view_faults
+
+# The 3.1 copy with the take-over mend taken out again, on which the bench's
+# take-over cases must fail
+TAKEOVER_MEND_PATCH := eco/release_3_1/2_takeover_margin.patch
+TAKEOVER_FAULT_SRC := $(TAKEOVER_DIR)/fault/src
+TAKEOVER_FAULT_DESIGN := $(TAKEOVER_FAULT_SRC)/design.json
+
+$(TAKEOVER_FAULT_DESIGN): $(TAKEOVER_SRC_DESIGN) $(TAKEOVER_MEND_PATCH)
+	rm -rf $(TAKEOVER_FAULT_SRC)
+	mkdir -p $(TAKEOVER_FAULT_SRC)
+	cp -r $(TAKEOVER_SRC)/rtl $(TAKEOVER_SRC)/tb $(TAKEOVER_SRC)/design.json $(TAKEOVER_FAULT_SRC)/
+	patch -R -d $(TAKEOVER_FAULT_SRC) -p1 --no-backup-if-mismatch --batch < $(TAKEOVER_MEND_PATCH)
+	sed -i 's#"$(TAKEOVER_SRC)/#"$(TAKEOVER_FAULT_SRC)/#g' $(TAKEOVER_FAULT_SRC)/design.json
+	@if grep -q 'takeover_open' $(TAKEOVER_FAULT_SRC)/rtl/*.sv; then echo "takeover: FAIL the mend is still in $(TAKEOVER_FAULT_SRC)"; exit 1; fi
