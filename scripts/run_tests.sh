@@ -64,20 +64,25 @@ signoff_step() {
 
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
-# Releases 1.1, 2.2 and 3.0: the patched benches, coverage and mutants on the
-# patched copies, side by side. The 3.0 check runs on beside synthesis and placement.
+# Releases 1.1, 2.2, 3.0 and 3.1: the patched benches, coverage and mutants on the
+# patched copies, side by side. The 3.0 and 3.1 checks run on beside synthesis and
+# the 3.1 placement.
 rm -f build/test/*.status
 step eco_source make eco-source
 step metal_source make metal-source
 step respin_source make respin-source
+step takeover_source make takeover-source
 config=signoff/olm_slice_1_1.toml
 begin eco_function signoff_step build/signoff/ci_eco_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice_2_2.toml
 begin metal_function signoff_step build/signoff/ci_metal_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice_3_0.toml
 begin respin_function signoff_step build/signoff/ci_respin_function --only lock,design,bench,coverage,mutants
+config=signoff/olm_slice_3_1.toml
+begin takeover_function signoff_step build/signoff/ci_takeover_function --only lock,design,bench,coverage,mutants
 config=signoff/olm_slice.toml
 step metal_bench_case make metal-bench-case
+step takeover_cases_fault make takeover-cases-fault
 finish eco_function
 finish metal_function
 step synthesis make synth
@@ -85,35 +90,31 @@ step cell_report make cell-report
 step cell_report_case make cell-report-case
 step lef_case make check-lef-case
 step round_robin make round-robin
-step placement make place
-step floorplan make check-floorplan
-step equivalence make equivalence NETLIST=build/flow/results/placed.v
-step early signoff_step build/signoff/ci_early --early build/flow/results/placed.def
 
-# Release 2.0: the grade's sources, synthesis at 1000 ps and placement, with its checks
+# Releases 2.0, 2.2 and 3.0: the sources and synthesis at 1000 ps, 3.0 with its 139
+# clock gates kept. Their layouts are built and checked by make signoff.
 step grade_source make grade-source
 step grade_source_case make grade-source-case
 step grade_synthesis make grade-synth
-step grade_placement make grade-place
-step grade_floorplan make grade-check-floorplan
-step grade_equivalence make grade-equivalence
-step grade_early make grade-early
-
-# Release 2.1: the spare step in the grade's placement, with the spare report and chain check
-step spare_placement make spare-place
-step spare_report make spare-place-report
-step spare_report_case make spare-place-report-case
-step spare_floorplan make spare-check-floorplan
-step spare_floorplan_case make spare-check-floorplan-case
-
-# Release 2.2: the 2.2 copy's synthesis at 1000 ps
 step metal_synthesis make metal-synth
-
-# Release 3.0: the 3.0 copy's synthesis at 1000 ps, with its 139 clock gates kept
 step respin_synthesis make respin-synth
 step respin_port_arcs_case make respin-port-arcs-case
 step compare_views_case make compare-views-case
+
+# Release 3.1, the delivered release: synthesis, placement with its own checks, the
+# floorplan, scan and spare checks with their cases, the proof of the placed netlist
+# with its case on 3.0's netlist, and the early sign-off run
+step takeover_synthesis make takeover-synth
+step takeover_placement make takeover-place
+step takeover_floorplan make takeover-check-floorplan
+step takeover_floorplan_case make takeover-check-floorplan-case
+step takeover_spare_report make takeover-place-report
+step takeover_spare_report_case make takeover-place-report-case
+step takeover_equivalence make takeover-equivalence
+step takeover_equivalence_case make takeover-equivalence-case
+step takeover_early make takeover-early
 finish respin_function
+finish takeover_function
 
 echo
 for name in "${failures[@]}"; do
