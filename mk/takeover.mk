@@ -151,3 +151,16 @@ $(TAKEOVER_FAULT_DESIGN): $(TAKEOVER_SRC_DESIGN) $(TAKEOVER_MEND_PATCH)
 	patch -R -d $(TAKEOVER_FAULT_SRC) -p1 --no-backup-if-mismatch --batch < $(TAKEOVER_MEND_PATCH)
 	sed -i 's#"$(TAKEOVER_SRC)/#"$(TAKEOVER_FAULT_SRC)/#g' $(TAKEOVER_FAULT_SRC)/design.json
 	@if grep -q 'takeover_open' $(TAKEOVER_FAULT_SRC)/rtl/*.sv; then echo "takeover: FAIL the mend is still in $(TAKEOVER_FAULT_SRC)"; exit 1; fi
+
+# DRC on further draws of windows of the 3.1 final layout, and the windows that the
+# sign-off run and the draws covered: make takeover-drc-draws takeover-drc-windows
+TAKEOVER_DRC_OUT = $(BUILD)/signoff/$(TOP)_3_1_drc
+
+.PHONY: takeover-drc-draws takeover-drc-windows
+
+takeover-drc-draws:
+	$(MAKE) --no-print-directory respin-drc-draws SIGNOFF_RESPIN_CONFIG=$(SIGNOFF_TAKEOVER_CONFIG) RESPIN_DRC_OUT=$(TAKEOVER_DRC_OUT)
+
+takeover-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die 147.96 206.28 --names --map \
+	  --def $(TAKEOVER_FLOW_WORK)/results/final.def $(BUILD)/signoff/$(TOP)_3_1 $(foreach seed,$(RESPIN_DRC_SEEDS),$(TAKEOVER_DRC_OUT)_$(seed))
