@@ -102,3 +102,21 @@ olm_slice_3_0,setup_slack_ns,0.06682
 olm_slice_3_0,synth_cells,36474
 olm_slice_3_0,timed_endpoints,31898
 olm_slice_3_0,wire_length_um,467131
+olm_slice_3_1,bench_new_flows_per_cycle,0.588
+olm_slice_3_1,bench_ops_per_cycle,3.13
+olm_slice_3_1,bench_release_grant_cycles,5
+olm_slice_3_1,bench_turnover_ops_per_cycle,3.07
+olm_slice_3_1,cell_area_um2,5994.8
+olm_slice_3_1,cell_power_mw,16.3627
+olm_slice_3_1,core_area_um2,29760.7
+olm_slice_3_1,die_area_um2,30521.2
+olm_slice_3_1,die_aspect,1.39416
+olm_slice_3_1,excepted_endpoints,0
+olm_slice_3_1,exceptions,2
+olm_slice_3_1,hold_slack_ns,0.015668
+olm_slice_3_1,period_ns,1
+olm_slice_3_1,power_mw,74.4189
+olm_slice_3_1,setup_slack_ns,0.065527
+olm_slice_3_1,synth_cells,34693
+olm_slice_3_1,timed_endpoints,31898
+olm_slice_3_1,wire_length_um,492521
