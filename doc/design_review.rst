@@ -79,8 +79,9 @@ written. The table gives the test or run that covers each fix.
        with one register in the request crossbar's credit loop and 2.71 with
        three.
      - Serious
-     - ``QUEUE_DEPTH`` is at least 4 plus one for each register on that
-       loop, and wire registers go on the grant crossbar first.
+     - ``QUEUE_DEPTH`` is at least 6 plus one for each register on that
+       loop, since the RTL's workload run gives 2.83 at depth 4 and 3.03 at
+       6, and wire registers go on the grant crossbar first.
      - ``+test=workload`` (``FIGURE ops_per_cycle``, at least 3.0)
    * - 8
      - The queues, grant FIFOs and read-modify-write paths of two banks,
@@ -502,6 +503,20 @@ written. The table gives the test or run that covers each fix.
        view comparison reports the arcs by port group at SS, TT and FF.
      - The view comparison and its failing cases in ``make release`` on all
        six levels (run release-3.0b); ``make respin-port-arcs`` (run arcs-1)
+   * - 47
+     - Releases 1.0 to 3.0. An idle entry can be taken over from the start of
+       epoch ``e+2``, but the engines' deadlines count from a DONE that is set
+       after the stamp, and a request is modified after its acceptance, up to
+       many cycles later behind a full bank queue. A flow that keeps every
+       deadline can lose its entry and then gets RETRY for as long as it
+       sends.
+     - Serious
+     - Release 3.1 allows a take-over at age 2 only once the first 4,096
+       cycles of the epoch have passed, ten times the 408 cycles derived in
+       *Liger-OLM design*, section *Take-over margin*. On releases up to 3.0,
+       the dispatcher and engines keep each deadline with 410 cycles to spare.
+     - ``+test=model_cases`` (the take-over margin cases) and ``make
+       takeover-cases-fault``, which sees them fail without the mend
 
 Findings 11 to 14 came from a later review of the plan and changed the
 request word (LAST), the reply kinds (DONE) and the configuration check.
@@ -517,7 +532,8 @@ to 37 came from the review of the plan of release 2.2, the metal-only fix
 (*Liger-OLM release 2.2*), and 38 and 39 from its runs (Release 2.2 runs).
 Findings 40 to 43 came from the review of the plan of release 3.0, the power
 respin (*Liger-OLM release 3.0*), and 44 to 46 from its runs (Release 3.0
-runs).
+runs). Finding 47 came from a study of the engines' deadlines against the
+slice's pipeline and is mended in release 3.1 (*Liger-OLM release 3.1*).
 
 The review also worked through these and found them sound: the 128-bit
 entry, the slot mapping and its wrap at 4096, the one-deep forwarding, the

@@ -324,6 +324,12 @@ Dispatcher and engines
   dispatch. Otherwise the entry that the PASS left idle can be taken over
   before the request arrives, and the flow has no FIRST packet left to
   allocate it again.
+* On releases up to 3.0, keep each of these deadlines with 410 cycles to
+  spare. Those releases can give an idle entry away within cycles of the
+  deadline, since a request is modified up to 367 cycles after its
+  acceptance and a reply set up to 38 cycles after the modification that
+  stamped the entry (*Liger-OLM design*, section *Take-over margin*).
+  Release 3.1 keeps that margin itself.
 
 A packet is finished, for the FIRST and LAST marks, once its engine has sent
 RELEASE, or once its PASS has been answered DONE. A RELEASE can be counted at
@@ -354,8 +360,8 @@ presented.
        mark, sequence and thread. RETRY lasts while the packet's FIRST
        predecessor has not arrived, while the window is full, while another
        flow's entry is live, which has no bound while that flow always has a
-       packet unfinished, or for up to two epochs while a FIRST take-over
-       waits for an idle entry to age.
+       packet unfinished, or for up to two epochs and 4,096 cycles while a
+       FIRST take-over waits for an idle entry to age.
    * - LATE
      - Drops the packet or hands it to software.
    * - ERROR
@@ -1003,3 +1009,60 @@ of the M7 tracks over the block, or when another routing layer lacks a full
 cover. ``make check-lef-case`` shows it refusing an abstract with one M7
 obstruction over the whole block, and ``make views-readback-case`` shows the
 read-back refusing a copy of the views whose SS SPEF is cut in half.
+
+
+Release 3.1, the take-over margin
+---------------------------------
+
+Release 3.1 is release 3.0 with the take-over margin of *Liger-OLM
+interface*, section *Ordering*, laid out anew (*Liger-OLM release 3.1*). It
+keeps the abstract of 3.0, and so of 2.2, in full: you can put it in the place
+of either without a change at the block's boundary. Its views are written to
+``build/takeover/views`` and read back as 3.0's are. Figures below are from
+run t31-6 and its sign-off run (Release 3.1 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View or figure
+     - Change from release 3.0
+   * - Function
+     - An idle entry at age 2 is taken over only once the first 4,096 cycles
+       of the epoch have passed, and a read of 0x08 replies CONFIG 0x0301.
+       The dispatcher and engines keep the rules of section *Dispatcher and
+       engines* without the 410 cycles that 3.0 needs. Release to grant stays
+       5 cycles and the sustained rate 3.13 operations a cycle.
+   * - Pins and LEF
+     - None. The view comparison finds the whole abstract equal to 3.0's:
+       the outline, all 417 pins with their layers, shapes, places and order,
+       the supply pins and the 25 open M7 groups.
+   * - Netlist
+     - New: 44,175 logic cells, the same 139 clock gates, 48 complete spare
+       groups with 768 cells.
+   * - Scan chains
+     - Eight chains of 910 or 911 flip-flops, restitched by location.
+   * - Liberty
+     - Every arc moved, since the layout is new. Time the chip with 3.1's own
+       views. At SS the group means of the delay and constraint arcs moved
+       from -37.6 ps (``req*_ready``) to +53.5 ps (``scan_out``) against
+       3.0's, and the view comparison writes the tables for SS, TT and FF to
+       ``build/takeover/checks/compare_views``.
+   * - Mean register clock arrival
+     - Port registers 291.2 ps at SS and 170.3 ps at FF, +4.2 and +1.0 ps from
+       release 1.1's. Every register 290.8 and 170.9 ps, +4.9 and +5.5 ps
+       from 1.1's. The root has no delay buffer below ``clk``.
+   * - Power at TT, workload activity
+     - 74.42 mW: standard cells 16.36 mW, 0.02 mW under the goal of 16.38 mW
+       (15.72 mW in 3.0), SRAMs 58.06 mW (57.93 mW).
+   * - Static IR drop
+     - 0.76% against 0.58%.
+   * - SRAM margins at SS
+     - Launched +65.5 ps, captured +155.2 ps (3.0: +66.8 and +164.7 ps).
+   * - Spare groups
+     - 48 complete, worst reach 22.8 um. None is used yet.
+
+The port budgets hold as for 3.0: sign-off times every port path against them
+at SS, TT and FF, and the port registers' mean clock arrival, from which they
+count, is within 5 ps of 1.1's.
+

@@ -337,9 +337,11 @@ or with some slot not EMPTY. Each bank keeps a count of its live entries.
 The epoch is bits [17:16] of an 18-bit counter that is 0 after reset and
 counts every cycle, so an epoch lasts 65,536 cycles and epoch ``k`` starts
 ``65,536 k`` cycles (within two cycles) after the first edge that samples
-``rst_n`` high. The age of an entry is ``(epoch - stamp) mod 4``. The epoch
-that an operation uses is that of some cycle between its acceptance and its
-reply, or between its acceptance and its taking effect if it has no reply.
+``rst_n`` high. The age of an entry is ``(epoch - stamp) mod 4``. The first
+4,096 cycles of every epoch (counter bits [15:12] all zero) are its take-over
+margin. The epoch and the margin that an operation uses are those of one
+cycle between its acceptance and its reply, or between its acceptance and its
+taking effect if it has no reply.
 
 
 Lock operation
@@ -368,7 +370,8 @@ operation's index and applies the first of these rules that matches.
      - any
      - ERROR
    * - ACQUIRE or PASS
-     - FIRST, and the entry is invalid or is idle with an age of at least 2
+     - FIRST, and the entry is invalid, or is idle with an age of 3, or of 2
+       outside the take-over margin
      - Allocate the entry (valid, the new tag, ``ns`` = sequence, owner 0,
        window empty, stamp = epoch), then apply the hit rule with ``d`` = 0
    * - ACQUIRE or PASS
@@ -627,6 +630,8 @@ Data[15:8] holds the major number and data[7:0] the minor number:
      - 0x0202
    * - 3.0
      - 0x0300
+   * - 3.1
+     - 0x0301
 
 Read
    A read replies CONFIG with exactly the release's value in data[15:0],
@@ -828,12 +833,26 @@ LATE
 
 Take-over after an epoch
    Following the miss table, an entry that went idle in epoch ``e`` can be
-   taken over by another flow's FIRST request from the start of epoch
-   ``e+2``, which is after more than one and at most two epochs. Because the stamp has two bits, an entry idle for
-   4k or 4k+1 epochs (k at least 1) looks young again, and a FIRST take-over
-   gets RETRY until its age reaches 2. A take-over can therefore be refused
-   for up to two epochs in a row. Where the epoch that an operation uses
-   could fall on either side of a boundary, both outcomes are allowed.
+   taken over by another flow's FIRST request from 4,096 cycles after the
+   start of epoch ``e+2``, which is after more than one epoch and 4,096
+   cycles and at most two epochs and 4,096 cycles. The margin lets every
+   request of the flow that keeps the deadlines of *Liger-OLM integration
+   notes*, section *Dispatcher and engines*, take effect first
+   (*Liger-OLM design*, section *Take-over margin*). Because the stamp has
+   two bits, an entry idle for 4k or 4k+1 epochs (k at least 1) looks young
+   again, and a FIRST take-over gets RETRY until its age reaches 2 and the
+   margin has passed. A take-over can therefore be refused for up to two
+   epochs and 4,096 cycles in a row. Where the epoch or the margin that an
+   operation uses could fall on either side of a boundary, both outcomes
+   are allowed.
+
+Releases up to 3.0
+   Releases 1.0 to 3.0 have no take-over margin and allow a take-over from
+   the start of epoch ``e+2``. There, a request that reaches the slice in
+   the last cycles before its deadline, or that waits in a full bank queue
+   across the boundary, can find its flow's entry taken over although the
+   flow kept every rule, and the flow then gets RETRY for as long as it
+   sends. REVISION tells these releases apart (section *Revision*).
 
 Poisoned entries
    After a parity error, every request on that bank and index gets ERROR

@@ -482,7 +482,8 @@ The models needed these rules, which the specification states:
 * An engine never receives LATE or ERROR while every engine follows these rules.
   Both show a broken rule, never a normal race.
 * Every epoch-stamp comparison uses the two-bit age ``(epoch - stamp) mod 4``,
-  and a take-over needs an age of at least 2.
+  and a take-over needs an age of at least 2. From release 3.1, an age of 2
+  counts only once the epoch's take-over margin of 4,096 cycles has passed.
 * A bank issues a read only when its grant FIFO has room for two replies,
   counting a DONE of the previous operation that is still to be pushed.
 * The modify result register's valid bit is cleared by reset and by the start of
@@ -502,7 +503,13 @@ modelled, nor is the slice's timing (each request is applied atomically on
 arrival, and the order of the two replies of one PASS is left to the bank
 model). The known consequence of the two-bit stamp, that an entry idle for
 four epochs or more can look young again, is explored only as far as it
-delays a take-over.
+delays a take-over. Because a request is stamped, decided and answered in the
+step of its arrival, the model cannot see the time between a request's
+acceptance and its modification, nor between a modification and its reply.
+That is the time the take-over margin of release 3.1 covers, so the model
+passes releases up to 3.0, whose take-over loses an entry within cycles of a
+deadline. The margin rests on the derivation in *Liger-OLM design*, section
+*Take-over margin*, and on the testbench's cases of the fault.
 
 The pipeline model abstracts an entry to a counter, with every operation
 writing, and each operation's replies are a free choice rather than the result

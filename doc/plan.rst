@@ -38,7 +38,8 @@ first, because a later packet may overtake an earlier one between the
 engines and the slice. The dispatcher therefore marks a packet FIRST when no
 earlier packet of its flow was unfinished at its dispatch. Only a FIRST
 request may allocate an entry, and only an invalid entry or one that has been
-idle for at least one full epoch of 65,536 cycles. Every other request that
+idle for more than one full epoch of 65,536 cycles and a margin of 4,096
+cycles (section `Take-over margin`_). Every other request that
 misses gets RETRY until the FIRST request has allocated the entry. Order is
 exact as long as every request that is not FIRST reaches the slice within one
 epoch, counted from its packet's dispatch and again from each RETRY it gets
@@ -168,6 +169,55 @@ Up to three registers may be added on crossbar wires if placement calls for
 them. They go on the grant crossbar first, where they cost no throughput, and
 every register on the request crossbar's credit loop raises the minimum
 ``QUEUE_DEPTH`` by one.
+
+
+Take-over margin
+----------------
+
+An entry that goes idle in epoch ``e`` is stamped with ``e`` in the cycle in
+which its bank modifies the operation. Another flow's FIRST request can take it
+over at age 2 only once the first 4,096 cycles of epoch ``e+2`` have passed,
+and at age 3 at any time. The engines' deadlines run from a dispatch, a DONE
+or a RETRY to the request's acceptance (*Liger-OLM integration notes*,
+section *Dispatcher and engines*), so the slice must leave room for two more
+delays. A reply is set on the grant port after the modification that stamped
+the entry, and an accepted request is modified later than it is accepted.
+The margin must exceed the longest of each together.
+
+A reply is set within 38 cycles of its modification. The grant crossbar
+serves each grant port by round robin over the eight banks, and port 0 also
+over the configuration reply, so the reply at the head of a bank's grant
+FIFO is taken within 9 cycles. The read kept room for two replies, so at
+most three replies wait ahead of a DONE, and the DONE is taken within
+4 x 9 cycles of entering the FIFO, one cycle after the modification. The
+grant port register adds one more.
+
+An accepted lock request is modified within 370 cycles at the default depth
+of 8:
+
+* A bank reads at least once every 18 cycles while its queue holds a
+  request. Each operation leaves at most two replies, and the two takes that
+  make room for the next read come within 2 x 9 cycles.
+* A request in the hash register wins a place in its bank's queue within
+  four places freed, by the request crossbar's round robin over the four
+  ports, so within 4 x 18 + 1 cycles.
+* At most two earlier requests of the same port wait ahead of it, one in the
+  hash register and one at the head of the port's buffer. Each leaves the
+  hash register within the same 73 cycles.
+* In the queue, at most ``QUEUE_DEPTH`` - 1 requests are ahead of it, so its
+  own read follows within 18 x ``QUEUE_DEPTH`` cycles, and the modification
+  one cycle later.
+
+That gives 3 x 74 + 18 x 8 + 1 = 367 cycles. A configuration request ahead on
+port 0 adds a few cycles more, except a SEED_HI or BANK_ENABLE write, whose
+table clear ends every flow anyway.
+
+Together the two delays are at most 408 cycles. Every request that keeps its
+deadline is therefore modified before the first 408 cycles of epoch ``e+2``
+have passed, since the DONE or RETRY that the latest deadline counts from was
+set at most 38 cycles after a modification in epoch ``e`` or earlier. The
+margin is 4,096 cycles, ten times the bound, and costs one OR of four counter
+bits. A take-over comes that much later, which changes no throughput figure.
 
 
 Lock entries and memories

@@ -667,6 +667,77 @@ with ``> i + 2`` (10 of 12), the write slot replaced by the count (11 of 12),
 the FIFO gate without ``done_due`` (11 of 12) and the SRAM gate without
 ``init_write`` (4 of 12: config, errors, reset and model_cases).
 
+Release 3.1
+-----------
+
+Release 3.1 changes the take-over rule, so its bench changes with it, in
+``eco/release_3_1/3_takeover_cases.patch`` beside the REVISION value of
+``1_revision.patch``. The reference model allows a take-over at age 2 only
+from cycle 4,096 of the epoch, and its self-test gains three steps for that
+point (56 to 58). The epoch guard also holds requests back from the last 700
+cycles before the margin's end, from epoch 2 after a reset, as it does before
+every epoch boundary. A case step that waits for an epoch now waits until
+the margin of the new epoch has passed, so every case of the two case files
+keeps its expected replies.
+
+``+test=model_cases`` runs four new cases on entries of their own, ahead of
+the waits for the first two boundaries, so they add no cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Steps and expected replies
+   * - ``takeover_margin_pass``
+     - A's PASS accepted at ``b1-4``, its DONE at ``b1+2``, B's FIRST ACQUIRE
+       at ``b2-1`` and A's next ACQUIRE at ``b2``: B gets RETRY, A's GRANT
+   * - ``takeover_margin_pass_early``
+     - the same with the PASS at ``b1-7``, B at ``b2-3`` and A at ``b2-2``
+   * - ``takeover_margin_full_queue``
+     - A's RELEASE without LAST at ``b1-5``, 60 FIRST ACQUIREs of other
+       flows on port 0 from ``b2-80`` to keep the bank's queue full, B at
+       ``b2-8`` and A at ``b2-7`` on port 3: B gets RETRY, A's GRANT
+   * - ``takeover_age_3``
+     - a flow that ends with a PASS in epoch 0, taken over by B at ``b3+16``,
+       ahead of the margin, at age 3
+
+Each case checks that every step was accepted at its cycle and that A's
+request kept its deadline, so a case that misses its timing fails instead of
+passing untested. The flows then finish: A frees its entry with LAST, and B
+allocates it and frees it. ``+test=takeover_margin`` runs the first three
+alone. The twelve runs took about 13 s, and ``model_cases`` 341,589 cycles,
+one margin more than on 3.0.
+
+``make takeover-cases-fault`` runs ``+test=takeover_margin`` in the simulator
+on the 3.1 copy, where it must pass, and on the same copy with the take-over
+patch reversed, where each of the three cases must fail with B granted. CI
+runs it. On that copy B was granted at ``b2+4``, +2 and +11 and A got RETRY.
+
+The draws of sign-off's mutant check picked no mutant of the change, so four
+were made by hand on copies of the 3.1 RTL and run through ``+test=model_cases``
+in the simulator. Each failed the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - First mismatch
+   * - ``takeover_open`` stuck at 1 (the 3.0 rule)
+     - B granted in ``takeover_margin_pass_early``
+   * - ``takeover_open`` stuck at 0
+     - RETRY to the take-over at age 2 in the model case
+       ``done_outlives_bound``, past the margin
+   * - a margin of 8,192 cycles (``TAKEOVER_MARGIN_BITS`` 13)
+     - the same
+   * - ``age[0]`` left out of the rule
+     - RETRY to B in ``takeover_age_3``
+
+Sign-off's function checks of the 3.1 copy: the twelve runs pass, lines 100%
+and branches 95%, and 30 of 30 mutants and 20 of 20 in control logic caught.
+
+
 Known weaknesses
 ----------------
 
@@ -688,8 +759,8 @@ reasoning, and are not fixed:
   that one port's operations on one bank take effect in order, which the
   interface states for one entry only. Reads at quiet points are exact.
 * An entry left idle by a flow that ends with a PASS, or by a RELEASE whose LAST
-  met a slot in use, still takes a full epoch or two before another flow can take
-  it over.
+  met a slot in use, still takes a full epoch or two (and 4,096 cycles from
+  release 3.1) before another flow can take it over.
 * Placement keeps some queue flops in the bank channels (up to 75 of one bank's),
   so the split of finding 8 of the design review is met only in part.
 * Every timing and power figure that involves an SRAM rests on its typical-only
@@ -732,6 +803,25 @@ reasoning, and are not fixed:
   only the late one is compared and reported (144 outputs). The early
   clock-to-output arcs of 3.0 are read by no project check, only by
   sign-off's hold check on the layout.
+* The take-over margin of release 3.1 rests on a derived bound of 408 cycles
+  from a request's acceptance to its modification and from a modification to
+  its reply, not on a check of the RTL. No model or bench run measures the
+  longest of these under the worst load, and the protocol model takes each
+  request in one step.
+* The testbench's take-over cases depend on the 3.1 pipeline: a reply two
+  cycles after the modification, three cycles from acceptance to modification
+  on an idle bank, and one operation every two cycles for the flood. The bench
+  sees neither the modification cycle nor the stamp, so a change of the
+  pipeline could let the cases pass on a faulty RTL. The reference model takes
+  the epoch and the margin of the acceptance cycle, and the cases send B and P1
+  at exact edges past the epoch guard, which is harmless only while both give
+  RETRY to B.
+* From epoch 2 after a reset the epoch guard also holds requests back before
+  every take-over margin's end, so a random run that long sees one more quiet
+  band an epoch. The guard assumes that the table was cleared at the reset.
+* The allowed queue depth starts at 6 by the design's workload run (3.03
+  operations a cycle). The bench's turnover figure, which it also holds to 3.0,
+  has no recorded run at depth 6, so whether depth 6 meets it is open.
 * The request crossbar's round-robin survivor is shown invisible at the ports by
   an exhaustive comparison of the written choice, not by a proof of the mutated
   netlist, and sign-off does not say which loop iteration it forced.
