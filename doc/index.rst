@@ -21,3 +21,4 @@ ASAP7 at 850 MHz under the restricted cell list, with eight 256x128 SRAMs.
    release_2_1
    release_2_2
    release_3_0
+   release_3_1

@@ -12,7 +12,11 @@ layers alone. Release 2.2 is the first such fix: the read-only register REVISION
 to V4, with every cell, the clock tree and the upper masks of 2.1 kept. Release 3.0
 is the grade's power respin: clock gates in the RTL, a new layout from synthesis on
 with 2.1's spare step, REVISION reading 0x0300, and the abstract, pins and timing
-targets of 2.2, at 73.6 mW against 83.2 mW.
+targets of 2.2, at 73.6 mW against 83.2 mW. Release 3.1 is release 3.0 with the
+take-over margin, laid out anew: an idle entry at age 2 is taken over only once the
+first 4,096 cycles of the epoch have passed, so a flow that keeps the engines'
+deadlines never loses its entry as it can on every earlier release, and REVISION
+reads 0x0301.
 
 Every release is rebuilt and signed off by ``make release`` beside the later
 ones, so each release's layout and figures stay reproducible from the
@@ -51,12 +55,15 @@ releases to the same final DEFs and figures, ended with SIGNOFF PASS and its rec
 compared for each of them, and passed every one of its 75 steps. The port arcs by
 port group come from its view comparison, and the split of each port's path (run
 arcs-1) from ``make respin-port-arcs`` on the same layouts. The 2.2 power figures in
-the 3.0 rows come from the run power-2.2 on the release-2.2 layout. Figures that
-involve an SRAM rest on its typical-only Liberty and are estimates.
+the 3.0 rows come from the run power-2.2 on the release-2.2 layout. The figures of
+release 3.1 come from the run t31-6, built in a working tree from commit 3268882:
+its layout, its whole sign-off run with ``--record`` (SIGNOFF PASS) and the
+project's own checks on it (Release 3.1 runs). Figures that involve an SRAM rest on
+its typical-only Liberty and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 11 11 11 11 12 12
+   :widths: 16 12 10 10 10 10 11 11 10
 
    * - Target
      - Limit or goal
@@ -66,6 +73,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - release-2.1
      - release-2.2
      - release-3.0b (p30-6)
+     - t31-6
    * - Core clock at SS, 0.63 V, 100 C, with 5% OCV and 35 ps uncertainty
      - 850 MHz (1176.5 ps), setup slack at least 0
      - +60.1 ps
@@ -74,6 +82,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 1.0 GHz: +56.7 ps
      - 1.0 GHz: +47.0 ps
      - 1.0 GHz: +66.8 ps
+     - 1.0 GHz: +65.5 ps
    * - Hold at every corner, 8 ps uncertainty
      - slack at least 0
      - +14.7 ps (FF)
@@ -82,6 +91,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - +11.1 ps (FF)
      - +11.1 ps (FF)
      - +15.5 ps (FF)
+     - +15.7 ps (FF)
    * - Scan shift clock
      - 100 MHz
      - +6,518 ps setup at SS
@@ -90,6 +100,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - +6,602 ps setup at SS
      - +6,602 ps setup at SS
      - +6,632 ps setup at SS
+     - +6,615 ps setup at SS
    * - Sustained operations per cycle, uniform locks
      - at least 3.0
      - 3.13 that took effect, 3.07 with flow turnover
@@ -98,8 +109,10 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 3.13, 3.07
      - 3.13, 3.07
      - 3.13, 3.07
+     - 3.13, 3.07
    * - Release to next grant, uncontended
      - at most 9 cycles
+     - 5 cycles
      - 5 cycles
      - 5 cycles
      - 5 cycles
@@ -114,8 +127,10 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - the same outline
      - the same outline
      - the same outline
+     - the same outline
    * - Die area (goal ``die_area_um2``, the outline held from RTL freeze)
      - at most 30,522 um2
+     - 30,521 um2
      - 30,521 um2
      - 30,521 um2
      - 30,521 um2
@@ -130,9 +145,11 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - signals M2 to M7
      - signals M2 to M7, the fix on M2 to M5
      - signals M2 to M7
+     - signals M2 to M7
    * - M7 reservation
      - a third of the M7 tracks in groups, nothing of the block inside
      - 776 of 2,312 tracks (0.336), no shape inside, open in the abstract
+     - the same
      - the same
      - the same
      - the same
@@ -146,6 +163,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 0.69% (VDD), 0.69% (VSS)
      - 0.69%
      - 0.58% (VDD), 0.54% (VSS)
+     - 0.76% (VDD), 0.64% (VSS)
    * - Removed cells in the final netlist, fill and hold buffers included
      - none
      - 0 of 117,666 placed instances
@@ -154,6 +172,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 0 of 112,884 placed instances
      - 0 of 112,884 placed instances
      - 0 of 117,599 placed instances
+     - 0 of 116,898 placed instances
    * - SLVT share of logic cells
      - at most 28%
      - 1.05%
@@ -162,6 +181,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 1.29%
      - 1.29%
      - 4.41%
+     - 1.81%
    * - Clock skew at SS (project check)
      - no limit in the specification
      - 13.6 ps
@@ -170,6 +190,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 26.1 ps
      - 26.0 ps
      - 29.2 ps
+     - 35.2 ps
    * - Cells at synthesis
      - about 50,000 (estimate)
      - 36,251 (section Size)
@@ -178,6 +199,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 34,460 (the grade's netlist)
      - 36,077 at 1000 ps (the fix's reference)
      - 36,474 at 1000 ps, 139 clock gates
+     - 34,693 at 1000 ps, 139 clock gates
    * - DRC, LVS, routing
      - clean
      - 0 violations in 63 of 315 DRC windows (128 over five draws), LVS by
@@ -187,6 +209,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 0 violations in 63 windows (172 over 13 draws)
      - 0 violations in 63 windows (129 over five draws, every window with changed wiring)
      - 0 violations in 63 windows (174 over 13 draws)
+     - 0 violations in 63 windows
    * - Coverage, lines and branches
      - at least 90%
      - 100%, 100%
@@ -195,6 +218,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 100%, 100%
      - 100%, 100%
      - 100%, 95% (the no-load arms of gated registers)
+     - 100%, 95%
    * - Mutants caught, all and control
      - 26 of 30, 14 of 20
      - 30 of 30, 19 of 20
@@ -204,10 +228,12 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 30 of 30, 19 of 20
      - 30 of 30, 20 of 20 (19 of 20 in release-3.0b, the round-robin mutant
        as 102)
+     - 30 of 30, 20 of 20 (the round-robin mutant proved equivalent as 102)
    * - ECO cells added (goal ``cells_added``)
      - at most 590, twice the first patch's estimate
      -
      - 213
+     -
      -
      -
      -
@@ -220,10 +246,12 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      -
      -
+     -
    * - ECO nets rerouted (goal ``nets_rerouted``)
      - at most 1,290
      -
      - 1,223
+     -
      -
      -
      -
@@ -237,6 +265,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - ports, clock tree, placement, base layers, pins, pin order, outline and
        V5 to V9 kept against 2.1
      - ports, pins, pin order and outline kept against 2.2
+     - ports, pins, pin order and outline kept against 3.0
    * - Mean register clock arrival at SS and FF against 1.1's (project check)
      - within 10 ps
      -
@@ -245,6 +274,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - +6.0 ps, +5.6 ps
      - +6.1 ps, +5.6 ps
      - -7.1 ps, -2.5 ps (reported)
+     - +4.9 ps, +5.5 ps (reported)
    * - Power at TT, workload activity
      - reported
      - 76.9 mW
@@ -253,6 +283,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 83.2 mW (standard-cell leakage 10.4 uW)
      - 83.2 mW (standard-cell leakage 10.4 uW)
      - 73.6 mW (standard-cell leakage 23.3 uW)
+     - 74.4 mW (standard-cell leakage 15.3 uW)
    * - Spare cells, complete groups (project check)
      - about 770, every group complete
      -
@@ -260,6 +291,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - 768, 48 of 48
      - 768, 11 used, 661 still tied
+     - 768, 48 of 48
      - 768, 48 of 48
    * - Reach from a logic cell to a complete group (project check)
      - at most about 25 um
@@ -269,6 +301,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      - 22.1 um (99th percentile 18.8 um)
      - 22.1 um, as 2.1
      - 22.8 um (99th percentile 19.3 um)
+     - 22.8 um (99th percentile 19.9 um)
    * - Metal-only fix: cells added, removed, resized, moved (goals)
      - 0 each
      -
@@ -276,6 +309,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      -
      - 0, 0, 0, 0
+     -
      -
    * - Metal-only fix: nets rerouted (goal ``nets_rerouted``)
      - at most 40, twice the 20 nets of the second proved gate list
@@ -285,6 +319,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - 27
      -
+     -
    * - Metal-only fix: spares used, masks changed
      - about 20 to 40 gates, no flip-flop; M1 to M5 and V1 to V4 at most
      -
@@ -292,6 +327,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      -
      - 11 gates; M1 to M5, V1 to V4 (M1 in via pads only)
+     -
      -
    * - Metal-only fix: changed paths at SS and FF (project check)
      - setup and hold at least 0
@@ -301,6 +337,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - +47.0 ps, +37.0 ps
      -
+     -
    * - Standard-cell power at TT, ``power_mw - macro_power_mw`` (goal ``cell_power_mw``)
      - at most 16.38 mW, 75% of 2.2's
      -
@@ -309,6 +346,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - 21.84 mW (power-2.2)
      - 15.72 mW (p30-6)
+     - 16.36 mW (t31-6)
    * - SRAM power at TT (goal ``macro_power_mw``)
      - at most 59.39 mW, 2.0 mW below 2.2's
      -
@@ -317,6 +355,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - 61.40 mW (power-2.2)
      - 57.93 mW (p30-6)
+     - 58.06 mW (t31-6)
    * - Total power at TT (``power_mw``)
      - reported
      -
@@ -325,6 +364,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - 83.24 mW (power-2.2)
      - 73.65 mW (p30-6)
+     - 74.42 mW (t31-6)
    * - Clock gates added in the RTL
      - each kept only for a gain in sign-off's power
      -
@@ -333,6 +373,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      -
      - 131 (139 with the bank gates)
+     - none (139 with the bank gates)
    * - Port registers' mean clock arrival at SS and FF against 1.1's (project check)
      - within 10 ps
      -
@@ -341,6 +382,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - +3.1 ps, +3.2 ps
      - -8.0 ps, -6.0 ps (p30-6)
+     - +4.2 ps, +1.0 ps (t31-6)
    * - Abstract against 2.2's (project check)
      - equal
      -
@@ -349,6 +391,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      -
      - equal: outline, 417 pins, their order, supply pins, 25 open M7 groups
+     - equal (held against 3.0's, which equals 2.2's)
    * - Liberty port arcs against 2.2's (project check)
      - reported by port group
      -
@@ -358,6 +401,7 @@ involve an SRAM rest on its typical-only Liberty and are estimates.
      -
      - group means -35.1 to +17.2 ps at SS, every port path within its budget
 
+     - against 3.0's: group means -37.6 to +53.5 ps at SS, every port path within its budget
 
 Sign-off of each release
 ------------------------
@@ -403,6 +447,13 @@ Sign-off of each release
   compared records, the five earlier ones to their earlier final DEFs, and passed
   all 75 steps. CI passes with the 3.0 function check, synthesis and the view
   comparison's failing cases.
+* Release 3.1, the take-over margin, is built and signed off at the grade's
+  targets by the run t31-6 (SIGNOFF PASS, figures recorded), with both power goals
+  met: standard cells 16.36 mW against at most 16.38, SRAMs 58.06 mW against at
+  most 59.39. Its abstract is 3.0's in full, its port registers' clock lies within
+  5 ps of 1.1's, and its bench runs the cases of the take-over fault, which fail
+  without the mend. CI synthesizes and places it, proves the placed netlist equal
+  to the 3.1 RTL and runs the early sign-off.
 * No sign-off item is pending, and no locked limit was found to misstate the
   requirements.
 
@@ -421,7 +472,8 @@ port arcs by port group. These items stay open:
   20 of 20). In the run release-2.2b it survived on all five layouts, in the run
   release-2.2 sign-off proved it equivalent on 1.0 and left it surviving on 1.1,
   2.0, 2.1 and 2.2, in release-2.1 it was proved on 1.0, 1.1 and 2.1, and the earlier release
-  runs left it surviving on every layout. An exhaustive comparison over its 64
+  runs left it surviving on every layout. On release 3.1 (run t31-6) sign-off
+  proved it equivalent, as mutant 102 of that draw. An exhaustive comparison over its 64
   inputs (``make round-robin``) shows that, forced at port 0 or 1, it changes the
   choice only where no port requests, so no output can show it, but that is no
   proof of the mutated netlist, so it stays listed (Verification, section
@@ -430,7 +482,8 @@ port arcs by port group. These items stay open:
   or enable write cannot see a live entry in a bank that holds a poisoned one, and
   from release 1.1 BANK_STATUS shows such a bank but cannot tell a real live entry
   from the poisoned one. An entry left idle without LAST takes one to two epochs
-  before another flow can take it over, and the two-bit idle stamp looks young
+  (and 4,096 cycles from release 3.1) before another flow can take it over, and
+  the two-bit idle stamp looks young
   again after 4k epochs. Some queue flops sit in the bank channels. The
   ``+test=config`` round that catches the ``in_flight`` mutant times a reply that the
   interface leaves open. The bench's window for BANK_STATUS reads during traffic is
@@ -453,6 +506,8 @@ port arcs by port group. These items stay open:
   changed wiring among them, and 186 were never drawn. The 3.0 layout, the next
   tape-out base, was checked in 174 windows over 13 draws, all clean; the 141
   never drawn are listed in Release 3.0 runs, section DRC draws on the 3.0 layout.
+  The 3.1 layout was checked in the 63 windows of one draw, and 252 were never
+  drawn (``make takeover-drc-draws`` runs twelve more).
 * Every slack, power and IR figure that involves an SRAM rests on its typical-only
   Liberty and is an estimate. Sign-off adds the specification's 5 mW to each SRAM's
   Liberty power, so IR is taken at about 7.3 mW an SRAM at 850 MHz and 7.7 mW at
@@ -649,6 +704,36 @@ report (``olm_slice_spares.txt``). Liger-OLM integration notes, section Release
 The picture marks the 131 new clock gates in red on the 3.0 layout.
 
 
+Release 3.1
+-----------
+
+Release 3.1 is commit 3268882, signed off by the run t31-6. Its patches in
+``eco/release_3_1`` (REVISION 0x0301, the take-over margin in the configuration
+unit and the modify step, and the testbench's rule and cases) are applied to a
+copy of the 3.0 copy in ``build/takeover/src`` (``make takeover-source``),
+synthesized at 1000 ps with the grade's script (``make takeover-synth``) and laid
+out with 3.0's settings but three (``make takeover-final``): no delay buffer below
+the clk port, the spare groups spread evenly over each column, and the ECO stage
+sizing up the scan-enable tree. Liger-OLM release 3.1 gives the fault, the mend
+and why each setting changed, and Release 3.1 runs the runs that decided them.
+Sign-off reads ``signoff/olm_slice_3_1.toml``, with 3.0's limits and power goals,
+frozen against 3.0's final layout for ports, pins, pin order and outline. ``make
+takeover-cases-fault`` runs the bench's take-over cases with and without the mend,
+``make takeover-compare-views`` compares the views with 3.0's at each corner, and
+``make takeover-drc-draws`` and ``takeover-drc-windows`` draw more DRC windows and
+list those never drawn.
+
+The views are written to ``build/takeover/views`` and read back, with the spare
+report. Liger-OLM integration notes, section Release 3.1, gives what changes for
+the chip against 3.0.
+
+.. image:: ../runs/olm_slice_3_1_overview.png
+   :width: 300
+
+The picture shows the 3.1 layout without its wiring, the spare groups among the
+cells.
+
+
 Size
 ----
 
@@ -700,17 +785,17 @@ Make targets
      - What it does
    * - ``make test``
      - the landing checks that CI runs: sign-off's lock, design, bench, coverage and
-       mutants checks, the same on the patched release 1.1 copy, synthesis, the
-       cell report and its failing cases, the LEF check's failing case, the
-       round-robin comparison, layout through global placement, the floorplan
-       check, the equivalence proof of the placed netlist and sign-off's early check on the placed DEF, then the release 2.0 sources
-       and their failing case, synthesis at 1000 ps, placement, floorplan check,
-       equivalence proof and early check, and the release 2.1 placement with its
-       spare report, the report's failing cases and the chain check with its
-       failing case, the release 2.2 copy's checks and synthesis, and the release
-       3.0 copy's lock, design, bench, coverage and mutants checks and its
-       synthesis with the count of its clock gates, the failing case of the
-       3.0 port-arc grouping and the view comparison's failing cases
+       mutants checks on release 1.0 and on the patched 1.1, 2.2, 3.0 and 3.1
+       copies, the 2.2 bench's failing case on the 2.1 RTL and the 3.1 bench's
+       take-over cases without the mend, synthesis with the cell report and its
+       failing cases, the LEF check's failing case, the round-robin comparison,
+       the release 2.0 sources and their failing case, synthesis of 2.0, 2.2 and
+       3.0 at 1000 ps with the count of 3.0's clock gates, the failing cases of
+       the 3.0 port-arc grouping and of the view comparison, and for release 3.1
+       synthesis, layout through global placement, the floorplan and chain check
+       and the spare report with their failing cases, the equivalence proof of
+       the placed netlist with its failing case on 3.0's netlist, and sign-off's
+       early check on the placed DEF
    * - ``make synth``
      - synthesis on the restricted slow corner, with the cell report
    * - ``make place``, ``cts``, ``route``, ``eco``, ``final``
@@ -777,6 +862,16 @@ Make targets
    * - ``make compare-views-case``, ``respin-compare-views-case``
      - the view comparison with the whole abstract and port groups, failing on
        eleven faulty copies of a small case pair or of the 3.0 views
+   * - ``make takeover-source``, ``takeover-synth``, ``takeover-final``, ``takeover-views``
+     - release 3.1: the patched copy of the 3.0 copy, its synthesis at 1000 ps,
+       and the layout under ``build/takeover/flow``
+   * - ``make takeover-place``, ``takeover-check-floorplan``, ``takeover-place-report``,
+       ``takeover-equivalence``, ``takeover-early`` and their ``-case`` targets
+     - release 3.1 through global placement with the checks that CI runs
+   * - ``make takeover-cases-fault``, ``takeover-compare-views``,
+       ``takeover-compare-views-case``, ``takeover-drc-draws``, ``takeover-drc-windows``
+     - release 3.1: the bench's take-over cases with and without the mend, the
+       view comparison with 3.0 and its faulty copies, and DRC on further draws
    * - ``make check-clocks-port-case``
      - the clock check failing on a port-register mean 12 ps from its reference
    * - ``make power-figures``

@@ -404,6 +404,54 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 36 tracks
      - 0
      - 5,922
+   * - t31-1
+     - release 3.1 with 3.0's settings (34,693 cells at synthesis)
+     - final, GDS, views; sign-off's layout, logic, timing and deck checks
+       (electrical FAIL: scan-enable slew 330.7 ps at SS)
+     - +65.9 (ECO stage)
+     - 0
+     - +10.9 (ECO stage)
+     - 19 tracks, tightest 109%
+     - 0
+     - 5,893
+   * - t31-2, t31-3
+     - t31-1 with the ECO stage freeing ``scan_en``, then sizing up its tree
+     - t31-3: the same checks all PASS; spare report FAIL (reach 27.5 um)
+     - +65.9 (ECO stage)
+     - 0
+     - +10.9 (ECO stage)
+     - 19 tracks
+     - 0
+     - not recorded
+   * - t31-4
+     - t31-3 with each spare column's core-edge end counted
+     - final; spare report FAIL (reach 25.9 um); dropped
+     - +54.5 (ECO stage)
+     - 0
+     - +16.8 (ECO stage)
+     - 43 tracks
+     - not run
+     - not recorded
+   * - t31-5
+     - t31-3 with the spare groups spread evenly over each column
+     - final, GDS, views; spare report PASS, clock check FAIL (port
+       registers +17.4 ps from 1.1's at SS)
+     - +52.7 (ECO stage)
+     - 0
+     - +10.9 (ECO stage)
+     - 43 tracks
+     - not run
+     - not recorded
+   * - t31-6
+     - t31-5 with no delay buffer below the clk port
+     - final, GDS, views, whole sign-off run with ``--record`` (PASS), every
+       own check PASS
+     - +65.5 (sign-off)
+     - 0
+     - +15.7 (sign-off)
+     - 58 tracks, tightest 109%
+     - 0
+     - 5,995
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -453,7 +501,11 @@ of run p30-6, with the 131 new clock gates marked in red in the same way.
 ``olm_slice_3_0_overview.png`` is the final layout of run p30-6 (equal to
 release-3.0's) without wiring or fill, from ``make respin-layout-picture
 PICTURE_DEF=build/respin/flow/results/final.def``, 700 pixels wide, with the same
-marks as ``olm_slice_overview.png``. The README shows it.
+marks as ``olm_slice_overview.png``.
+
+``olm_slice_3_1_overview.png`` is the final layout of run t31-6 in the same way,
+from ``make takeover-layout-picture PICTURE_DEF=build/takeover/flow/results/final.def``.
+The README shows it.
 
 Records
 -------
@@ -469,3 +521,4 @@ Records
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
 * Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1, release-3.0b): `Release 3.0 runs <respin_3_0.rst>`_.
+* Release 3.1, the take-over margin (t31-1 to t31-6): `Release 3.1 runs <takeover_3_1.rst>`_.
