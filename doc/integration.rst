@@ -276,7 +276,7 @@ chip-level ``shift`` run with the block's shift constraints and the kit's
 views therefore leaves every register behind the block's clock gates without
 a clock, and it reports no warning. In release 3.0 these are the 6,700 of the
 7,283 flip-flops and the eight SRAM clock pins that sit behind its 139 clock
-gates. The block's own sign-off times them. At the chip, either time only the
+gates, and release 3.1 has the same 139 gates and 7,283 flip-flops. The block's own sign-off times them. At the chip, either time only the
 block's boundary in ``shift`` and rely on the block's sign-off inside it, or
 use a clock gate view that passes the clock while the test enable is high.
 
