@@ -209,7 +209,7 @@ its typical-only Liberty and are estimates.
      - 0 violations in 63 windows (172 over 13 draws)
      - 0 violations in 63 windows (129 over five draws, every window with changed wiring)
      - 0 violations in 63 windows (174 over 13 draws)
-     - 0 violations in 63 windows
+     - 0 violations in 63 windows (171 over 13 draws)
    * - Coverage, lines and branches
      - at least 90%
      - 100%, 100%
@@ -506,8 +506,8 @@ port arcs by port group. These items stay open:
   changed wiring among them, and 186 were never drawn. The 3.0 layout, the next
   tape-out base, was checked in 174 windows over 13 draws, all clean; the 141
   never drawn are listed in Release 3.0 runs, section DRC draws on the 3.0 layout.
-  The 3.1 layout was checked in the 63 windows of one draw, and 252 were never
-  drawn (``make takeover-drc-draws`` runs twelve more).
+  The 3.1 layout was checked in 171 windows over 13 draws, all clean; the 144
+  never drawn are listed in Release 3.1 runs, section DRC draws on the 3.1 layout.
 * Every slack, power and IR figure that involves an SRAM rests on its typical-only
   Liberty and is an estimate. Sign-off adds the specification's 5 mW to each SRAM's
   Liberty power, so IR is taken at about 7.3 mW an SRAM at 850 MHz and 7.7 mW at

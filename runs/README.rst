@@ -521,4 +521,4 @@ Records
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
 * Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1, release-3.0b): `Release 3.0 runs <respin_3_0.rst>`_.
-* Release 3.1, the take-over margin (t31-1 to t31-6): `Release 3.1 runs <takeover_3_1.rst>`_.
+* Release 3.1, the take-over margin (t31-1 to t31-6, the DRC draws, ci-3.1): `Release 3.1 runs <takeover_3_1.rst>`_.

@@ -136,5 +136,92 @@ the floorplan check, the SRAM margins (+65.5 ps launched, +155.2 ps captured)
 and the spare report. The round-robin mutant was drawn as 102 and proved
 equivalent.
 
-The DRC deck ran on the 63 windows of sign-off's first draw only, so 252
-windows of the 3.1 layout were never drawn.
+The DRC deck ran on the 63 windows of sign-off's first draw. Twelve more
+draws follow below.
+
+ci-3.1: CI on a clean clone
+---------------------------
+
+``.ci/run`` on a clean clone of commit a0895d5 with an empty home, beside the
+run release-3.1 on the same machine, passed all 32 steps in 1,059 s::
+
+   === takeover_cases_fault: PASS (3 s)
+   === takeover_synthesis: PASS (38 s)
+   === takeover_placement: PASS (27 s)
+   === takeover_floorplan: PASS (7 s)
+   === takeover_floorplan_case: PASS (6 s)
+   === takeover_spare_report: PASS (3 s)
+   === takeover_spare_report_case: PASS (10 s)
+   === takeover_equivalence: PASS (11 s)
+   === takeover_equivalence_case: PASS (55 s)
+   === takeover_early: PASS (96 s)
+   === respin_function: PASS (858 s)
+   === takeover_function: PASS (858 s)
+   32 passed, 0 failed
+
+The four function checks (1.1, 2.2, 3.0 and 3.1, side by side after 1.0's)
+take most of the time. The placement steps of 1.0, 2.0 and 2.1 left CI.
+
+DRC draws on the 3.1 layout
+---------------------------
+
+Besides the draw of the sign-off run (63 windows), twelve more draws ran on
+the t31-6 layout, each with its own seed and output folder, four at a time
+(``make takeover-drc-draws``, seeds 2 to 13, beside the release run). Every
+draw passed with no judged violation, 1,063 to 1,342 s each. Together they
+covered 171 of the die's 315 windows (``make takeover-drc-windows``); the 144
+never drawn are listed below with their signal wire pieces. The most wired of
+them, c10r02, holds 2,596 pieces, where drawn windows hold up to 15,333
+(median 7,787). In the map, a number is the first run to cover a window (1 is
+the sign-off run's draw, 2 to 13 the seeds) and '.' a window never drawn::
+
+   drc_windows: first run to cover each window, north up, '.' never
+          0 1 2 3 4 5 6 7 8 9 0 1 2 3 4
+      r20 . . . . . . . . . . . . . . 4
+      r19 . . . . . . . 2 . . . . . . .
+      r18 . . . . 11 . . . . . . . . 5 .
+      r17 1 . . 1 1 . . . . . . . . . 8
+      r16 2 11 4 1 2 . . . . . 2 3 . 9 .
+      r15 1 . . 5 1 . . 2 . . 1 3 . . .
+      r14 2 . . 2 1 . . 4 . . 3 1 . 5 3
+      r13 2 7 5 2 1 . . 2 11 9 3 3 . 2 1
+      r12 2 4 . 2 3 10 . 1 4 8 3 11 . 9 2
+      r11 4 1 3 1 3 1 5 3 4 3 1 4 1 1 1
+      r10 3 1 1 1 2 1 1 1 1 3 1 1 1 1 2
+      r09 4 1 1 1 4 1 1 3 2 4 2 1 1 1 3
+      r08 1 8 8 2 1 1 6 7 2 . 3 8 13 1 2
+      r07 1 7 . 1 1 . 8 1 . 1 1 1 . 1 1
+      r06 3 5 . 5 1 . 11 1 13 . 2 1 . . 1
+      r05 6 . . 1 1 . . 1 . . 1 2 . . 3
+      r04 2 . 2 1 4 . . . . 12 1 2 . 7 .
+      r03 . 8 . 3 2 . . . . 7 1 4 . . 12
+      r02 . . . 1 2 . 7 . . . . 7 13 . 3
+      r01 . . . . 2 . . . . 13 13 9 7 . 7
+      r00 . 13 . . . . 3 . . 10 . . . . .
+   drc_windows: 144 windows never drawn, with their signal wire pieces
+      c00r00     3  c02r00     0  c03r00   177  c04r00   107  c05r00     3  c07r00    93
+      c08r00     8  c10r00    65  c11r00   164  c12r00     3  c13r00    50  c14r00     6
+      c00r01    96  c01r01    16  c02r01     0  c03r01   225  c05r01    42  c06r01    12
+      c07r01   170  c08r01    18  c13r01    50  c00r02    23  c01r02     0  c02r02     0
+      c05r02     6  c07r02     5  c08r02     0  c09r02    49  c10r02  2596  c13r02    30
+      c00r03     0  c02r03    46  c05r03    17  c06r03    39  c07r03    49  c08r03    20
+      c12r03    19  c13r03    52  c01r04    66  c05r04   110  c06r04    20  c07r04   179
+      c08r04     8  c12r04    45  c14r04   110  c01r05    98  c02r05    18  c05r05   256
+      c06r05   649  c08r05    84  c09r05   166  c12r05    67  c13r05   506  c02r06    56
+      c05r06   472  c09r06   211  c12r06   185  c13r06  1320  c02r07   177  c05r07   226
+      c08r07   299  c12r07   364  c09r08   425  c02r12   801  c06r12   674  c12r12  1213
+      c05r13   160  c06r13   191  c12r13   187  c01r14   525  c02r14    14  c05r14   214
+      c06r14   681  c08r14   495  c09r14   228  c12r14   164  c01r15   236  c02r15    38
+      c05r15   171  c06r15   582  c08r15   102  c09r15   151  c12r15    60  c13r15   117
+      c14r15    10  c05r16   108  c06r16     7  c07r16   108  c08r16    18  c09r16   157
+      c12r16    33  c14r16   111  c01r17     0  c02r17     0  c05r17     4  c06r17     0
+      c07r17     0  c08r17     0  c09r17    36  c10r17  1021  c11r17   254  c12r17    21
+      c13r17    77  c00r18     0  c01r18     0  c02r18     0  c03r18   167  c05r18     0
+      c06r18     4  c07r18    19  c08r18     0  c09r18    47  c10r18   108  c11r18   200
+      c12r18    32  c14r18    23  c00r19   104  c01r19    11  c02r19     0  c03r19   219
+      c04r19   268  c05r19    69  c06r19    17  c08r19     5  c09r19    34  c10r19   170
+      c11r19   266  c12r19    38  c13r19    53  c14r19   106  c00r20     0  c01r20     0
+      c02r20     0  c03r20    80  c04r20   118  c05r20     0  c06r20     0  c07r20    25
+      c08r20     0  c09r20    36  c10r20    45  c11r20   176  c12r20    13  c13r20    44
+   drc_windows: the most wired window never drawn is c10r02 with 2596 pieces; drawn windows hold 0 to 15333, median 7787
+   drc_windows: 171 of the die's 315 windows covered
