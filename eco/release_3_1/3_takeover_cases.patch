@@ -196,7 +196,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
  
      // Cases without epochs, each from its own reset
      foreach (cases[k]) begin
-@@ -3347,22 +3401,34 @@
+@@ -3347,22 +3401,36 @@
        replay_segment('{cases[k]}, 0, -1);
        case_verdict(cases[k].name);
      end
@@ -214,6 +214,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
 -    for (int epoch = 0; epoch <= most_epochs; epoch++) begin
 -      boundary = -1;
 +    margin_prepare();
++    early_takeover_prepare();
 +    if (last_epoch >= 3) begin
 +      age_three_prepare();
 +    end
@@ -228,6 +229,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
 +        end
 +        if (epoch == 2) begin
 +          margin_second_boundary();
++          early_takeover_refused();
 +        end
 +        if (epoch == 3) begin
 +          age_three_takeover();
@@ -238,7 +240,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
        end
        running.delete();
        names = "";
-@@ -3372,7 +3438,7 @@
+@@ -3372,7 +3440,7 @@
            names = {names, (names == "") ? "" : ", ", timed[k].name};
          end
        end
@@ -247,7 +249,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
        foreach (running[k]) begin
          if (epoch == running[k].epochs()) begin
            case_verdict(running[k].name);
-@@ -3398,10 +3464,10 @@
+@@ -3398,10 +3466,10 @@
      end
    endfunction
  
@@ -260,7 +262,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
      int position [$];
      int first_id [$];
      int first_cycle [$];
-@@ -3480,9 +3546,9 @@
+@@ -3480,9 +3548,9 @@
        if (first_id[c] >= 0) begin
          first_cycle[c] = packets[first_id[c]].accept_cycle;
        end
@@ -273,7 +275,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
          end
        end
      end
-@@ -3554,6 +3620,349 @@
+@@ -3554,6 +3622,389 @@
      end
    endfunction
  
@@ -287,8 +289,10 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
 +  task automatic test_takeover_margin();
 +    max_cycles = 2 * EPOCH_CYCLES + 30000;
 +    margin_prepare();
++    early_takeover_prepare();
 +    margin_first_boundary();
 +    margin_second_boundary();
++    early_takeover_refused();
 +  endtask
 +
 +  // Place each case on an entry of its own and leave flow A holding it or idle
@@ -533,6 +537,44 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
 +    end
 +  endfunction
 +
++  // An entry left idle in epoch 0, which another flow's FIRST request must not
++  // take over in epoch 2 ahead of the margin. The margin cases meet the entry in
++  // the first cycles of epoch 2 only, so this one holds the margin's lower end.
++  bit [31:0] early_lock_a;
++  bit [31:0] early_lock_b;
++
++  task automatic early_takeover_prepare();
++    bit [20:0] tag_high;
++    tag_high = 21'(rng.next());
++    early_lock_a = model.address_at(4, 84, tag_high);
++    early_lock_b = model.address_at(4, 84, tag_high ^ 21'd1);
++    progress($sformatf("model case takeover_margin_early: flow A 0x%08h ends with a FIRST PASS, port 0 PASS thread 22 seq 900 FIRST, expects DONE thread 22 seq 900", early_lock_a));
++    void'(send_lock(0, OP_PASS, 1'b1, 22, 900, early_lock_a, reply_of(KIND_DONE, 22, 900)));
++    wait_quiet();
++  endtask
++
++  task automatic early_takeover_refused();
++    int boundary;
++    int id;
++    boundary = release_edge + 2 * EPOCH_CYCLES;
++    if (cycle > boundary + 3000) begin
++      mismatch($sformatf("model case takeover_margin_early: epoch 2 is %0d cycles old before the case starts", cycle - boundary));
++    end
++    step(boundary + 3000 - cycle);
++    progress($sformatf("model case takeover_margin_early: flow B 0x%08h, port 0 ACQUIRE thread 23 seq 3 FIRST, expects RETRY thread 23 seq 3", early_lock_b));
++    thread_reply_cycle[23] = -1;
++    id = send_lock(0, OP_ACQUIRE, 1'b1, 23, 3, early_lock_b, reply_of(KIND_RETRY, 23, 3));
++    wait_quiet();
++    if (packets[id].accept_cycle - boundary >= TAKEOVER_MARGIN - 700) begin
++      mismatch($sformatf("model case takeover_margin_early: B was accepted %0d cycles into epoch 2, too late to test the margin", packets[id].accept_cycle - boundary));
++    end
++    if (thread_reply_cycle[23] < 0 || thread_reply[23] != lock_reply(KIND_RETRY, 7'd23, 12'd3)) begin
++      mismatch($sformatf("model case takeover_margin_early: B got %s at cycle %0d, %0d cycles into epoch 2, RETRY expected at age 2 ahead of the margin",
++                         reply_text(thread_reply[23]), thread_reply_cycle[23], thread_reply_cycle[23] - boundary));
++    end
++    case_verdict("takeover_margin_early");
++  endtask
++
 +  // An entry left idle by a flow that ends with a PASS, taken over at age 3 ahead of the margin
 +  bit [31:0] aged_lock_a;
 +  bit [31:0] aged_lock_b;
@@ -623,7 +665,7 @@ diff -ruN a/tb/olm_tb.sv b/tb/olm_tb.sv
    // Run selection
    initial begin : run
      void'($value$plusargs("test=%s", test_name));
-@@ -3589,6 +3998,7 @@
+@@ -3589,6 +4040,7 @@
        "reset": test_reset();
        "random": test_random();
        "model_cases": test_model_cases();
