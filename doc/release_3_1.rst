@@ -76,7 +76,9 @@ The bench's reference model follows the new rule, and a case step that waits
 for an epoch now waits until the margin of the new epoch has passed, so every
 case of the case files keeps its meaning. ``+test=model_cases`` also runs the
 two cases above, the PASS case at both of its timings, each on an entry of its
-own and at the exact acceptance cycles given. The bench checks every
+own and at the exact acceptance cycles given, and two more on the margin's
+ends: a take-over at age 2 refused at cycle 3,000 of the epoch, and one at age 3
+allowed ahead of the margin. The bench checks every
 acceptance cycle, so a case that misses its timing fails rather than passes
 untested, and it checks that the other flow gets RETRY, that the packet is
 granted and that both flows finish.

@@ -680,8 +680,8 @@ every epoch boundary. A case step that waits for an epoch now waits until
 the margin of the new epoch has passed, so every case of the two case files
 keeps its expected replies.
 
-``+test=model_cases`` runs four new cases on entries of their own, ahead of
-the waits for the first two boundaries, so they add no cycles:
+``+test=model_cases`` runs five new cases on entries of their own, ahead of
+the waits for the margins of the first three epochs, so they add no cycles:
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +698,9 @@ the waits for the first two boundaries, so they add no cycles:
      - A's RELEASE without LAST at ``b1-5``, 60 FIRST ACQUIREs of other
        flows on port 0 from ``b2-80`` to keep the bank's queue full, B at
        ``b2-8`` and A at ``b2-7`` on port 3: B gets RETRY, A's GRANT
+   * - ``takeover_margin_early``
+     - a flow that ends with a PASS in epoch 0, and B's FIRST ACQUIRE at
+       ``b2+3000``, ahead of the margin: B gets RETRY
    * - ``takeover_age_3``
      - a flow that ends with a PASS in epoch 0, taken over by B at ``b3+16``,
        ahead of the margin, at age 3
@@ -705,8 +708,9 @@ the waits for the first two boundaries, so they add no cycles:
 Each case checks that every step was accepted at its cycle and that A's
 request kept its deadline, so a case that misses its timing fails instead of
 passing untested. The flows then finish: A frees its entry with LAST, and B
-allocates it and frees it. ``+test=takeover_margin`` runs the first three
-alone. The twelve runs took about 13 s, and ``model_cases`` 341,589 cycles,
+allocates it and frees it. ``+test=takeover_margin`` runs the first four
+alone. The take-over at age 2 of the case files comes at ``b2+4112``, so the
+bench holds the margin between 3,000 and 4,112 cycles. The twelve runs took about 13 s, and ``model_cases`` 341,589 cycles,
 one margin more than on 3.0.
 
 ``make takeover-cases-fault`` runs ``+test=takeover_margin`` in the simulator
@@ -714,9 +718,11 @@ on the 3.1 copy, where it must pass, and on the same copy with the take-over
 patch reversed, where each of the three cases must fail with B granted. CI
 runs it. On that copy B was granted at ``b2+4``, +2 and +11 and A got RETRY.
 
-The draws of sign-off's mutant check picked no mutant of the change, so four
+The draws of sign-off's mutant check picked no mutant of the change, so five
 were made by hand on copies of the 3.1 RTL and run through ``+test=model_cases``
-in the simulator. Each failed the run:
+in the simulator. A margin of 16 cycles first passed every run, since the
+three cases of the fault meet the entry in the first cycles of epoch 2 only,
+and ``takeover_margin_early`` was added for it. Each now fails the run:
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +739,8 @@ in the simulator. Each failed the run:
      - the same
    * - ``age[0]`` left out of the rule
      - RETRY to B in ``takeover_age_3``
+   * - a margin of 16 cycles (``TAKEOVER_MARGIN_BITS`` 4)
+     - B granted 3,007 cycles into epoch 2 in ``takeover_margin_early``
 
 Sign-off's function checks of the 3.1 copy: the twelve runs pass, lines 100%
 and branches 95%, and 30 of 30 mutants and 20 of 20 in control logic caught.
