@@ -124,7 +124,8 @@ Results
 
 The figures come from run t31-6, the layout of commit 3268882 built in a working
 tree, its whole sign-off run (SIGNOFF PASS, figures recorded) and the project's
-own checks on it. The 3.0 figures come from run p30-6 (Liger-OLM release 3.0).
+own checks on it, and again from run t31-6b, the same layout signed off with
+the release bars on the sources of commit 7dabc18. The 3.0 figures come from run p30-6 (Liger-OLM release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,7 @@ own checks on it. The 3.0 figures come from run p30-6 (Liger-OLM release 3.0).
      -
    * - coverage, mutants caught (all, control)
      - 100%, 95%; 30 of 30, 20 of 20
-     - 100%, 95%; 30 of 30, 20 of 20
+     - 100%, 95%; 30 of 30, 20 of 20 (19 of 20 in t31-6b)
      - 90%; 26 of 30, 14 of 20
 
 The standard cells meet their goal by 0.02 mW. They draw 0.64 mW more than

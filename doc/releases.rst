@@ -58,7 +58,12 @@ arcs-1) from ``make respin-port-arcs`` on the same layouts. The 2.2 power figure
 the 3.0 rows come from the run power-2.2 on the release-2.2 layout. The figures of
 release 3.1 come from the run t31-6, built in a working tree from commit 3268882:
 its layout, its whole sign-off run with ``--record`` (SIGNOFF PASS) and the
-project's own checks on it (Release 3.1 runs). Figures that involve an SRAM rest on
+project's own checks on it, signed off again with the release bars and the
+record compared by the run t31-6b on commit 7dabc18's sources (Release 3.1
+runs). The run release-3.1, ``make release`` on a clean checkout of 3268882,
+rebuilt all seven releases to their earlier final DEFs and signed off 1.0 to 3.0
+with the release bars, but failed 3.1's record check, which that commit could
+not yet meet. Figures that involve an SRAM rest on
 its typical-only Liberty and are estimates.
 
 .. list-table::
@@ -228,7 +233,7 @@ its typical-only Liberty and are estimates.
      - 30 of 30, 19 of 20
      - 30 of 30, 20 of 20 (19 of 20 in release-3.0b, the round-robin mutant
        as 102)
-     - 30 of 30, 20 of 20 (the round-robin mutant proved equivalent as 102)
+     - 30 of 30, 20 of 20 (19 of 20 in t31-6b, the round-robin mutant as 102)
    * - ECO cells added (goal ``cells_added``)
      - at most 590, twice the first patch's estimate
      -
@@ -448,7 +453,8 @@ Sign-off of each release
   all 75 steps. CI passes with the 3.0 function check, synthesis and the view
   comparison's failing cases.
 * Release 3.1, the take-over margin, is built and signed off at the grade's
-  targets by the run t31-6 (SIGNOFF PASS, figures recorded), with both power goals
+  targets by the run t31-6 (SIGNOFF PASS, figures recorded) and again with the
+  release bars by the run t31-6b, with both power goals
   met: standard cells 16.36 mW against at most 16.38, SRAMs 58.06 mW against at
   most 59.39. Its abstract is 3.0's in full, its port registers' clock lies within
   5 ps of 1.1's, and its bench runs the cases of the take-over fault, which fail
@@ -472,8 +478,9 @@ port arcs by port group. These items stay open:
   20 of 20). In the run release-2.2b it survived on all five layouts, in the run
   release-2.2 sign-off proved it equivalent on 1.0 and left it surviving on 1.1,
   2.0, 2.1 and 2.2, in release-2.1 it was proved on 1.0, 1.1 and 2.1, and the earlier release
-  runs left it surviving on every layout. On release 3.1 (run t31-6) sign-off
-  proved it equivalent, as mutant 102 of that draw. An exhaustive comparison over its 64
+  runs left it surviving on every layout. On release 3.1, as mutant 102, sign-off
+  proved it equivalent in run t31-6 and left it surviving in run t31-6b. An
+  exhaustive comparison over its 64
   inputs (``make round-robin``) shows that, forced at port 0 or 1, it changes the
   choice only where no port requests, so no output can show it, but that is no
   proof of the mutated netlist, so it stays listed (Verification, section
@@ -707,7 +714,12 @@ The picture marks the 131 new clock gates in red on the 3.0 layout.
 Release 3.1
 -----------
 
-Release 3.1 is commit 3268882, signed off by the run t31-6. Its patches in
+Release 3.1 is commit 7dabc18, signed off by the run t31-6b with the release
+bars on the layout of the run t31-6 (commit 3268882), which the later commit's
+bench case does not change. The run release-3.1, ``make release`` on a clean
+checkout of 3268882, rebuilt all seven releases to the same final DEFs and
+failed only 3.1's record check, since the record came with the next commit.
+Its patches in
 ``eco/release_3_1`` (REVISION 0x0301, the take-over margin in the configuration
 unit and the modify step, and the testbench's rule and cases) are applied to a
 copy of the 3.0 copy in ``build/takeover/src`` (``make takeover-source``),

@@ -742,8 +742,10 @@ and ``takeover_margin_early`` was added for it. Each now fails the run:
    * - a margin of 16 cycles (``TAKEOVER_MARGIN_BITS`` 4)
      - B granted 3,007 cycles into epoch 2 in ``takeover_margin_early``
 
-Sign-off's function checks of the 3.1 copy: the twelve runs pass, lines 100%
-and branches 95%, and 30 of 30 mutants and 20 of 20 in control logic caught.
+Sign-off's function checks of the 3.1 copy in run t31-6b: the twelve runs
+pass, lines 100% and branches 95%, and 30 of 30 mutants and 19 of 20 in control
+logic caught, the round-robin mutant surviving as 102 (run t31-6 proved it
+equivalent).
 
 
 Known weaknesses

@@ -452,6 +452,25 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 58 tracks, tightest 109%
      - 0
      - 5,995
+   * - t31-6b
+     - t31-6's layout with the bench of commit 7dabc18
+     - whole sign-off run with ``--release`` (PASS, record compared)
+     - +65.5
+     - 0
+     - +15.7
+     - 58 tracks
+     - 0
+     - 5,995
+   * - release-3.1
+     - as t31-6, clean checkout of commit 3268882
+     - ``make release``: seven layouts to their earlier final DEFs, 89 of 90
+       steps; 3.1's record check FAIL (no 3.1 record in that commit)
+     - +65.5
+     - 0
+     - +15.7
+     - 58 tracks
+     - 0
+     - 5,995
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -521,4 +540,4 @@ Records
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
 * Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1, release-3.0b): `Release 3.0 runs <respin_3_0.rst>`_.
-* Release 3.1, the take-over margin (t31-1 to t31-6, the DRC draws, ci-3.1): `Release 3.1 runs <takeover_3_1.rst>`_.
+* Release 3.1, the take-over margin (t31-1 to t31-6, t31-6b, the DRC draws, ci-3.1, release-3.1, ci-3.1b): `Release 3.1 runs <takeover_3_1.rst>`_.

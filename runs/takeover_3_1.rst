@@ -136,6 +136,27 @@ the floorplan check, the SRAM margins (+65.5 ps launched, +155.2 ps captured)
 and the spare report. The round-robin mutant was drawn as 102 and proved
 equivalent.
 
+t31-6b: sign-off with the release bars
+--------------------------------------
+
+A hand-made mutant with a take-over margin of 16 cycles passed every run of
+the bench, because the three cases of the fault meet the entry in the first
+cycles of epoch 2 only. The case ``takeover_margin_early`` was added (commit
+7dabc18): B's FIRST ACQUIRE at cycle 3,000 of epoch 2 must get RETRY, and the
+mutant now fails there. The layout does not depend on the bench, so t31-6's
+layout stands. The whole sign-off run on it with the 7dabc18 sources and the
+release bars (``--release``, 1,409 s beside the release run) passed, with the
+record of t31-6 compared::
+
+   PASS  bench        15 of 15 items passed, 906 s
+   PASS  gatesim      24 of 24 items passed, 1265 s
+   PASS  mutants      2 of 2 items passed, 1409 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS olm_slice_3_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The round-robin mutant, drawn as 102 again, survived this time (19 of 20 in
+control logic, 30 of 30 over all modules).
+
 The DRC deck ran on the 63 windows of sign-off's first draw. Twelve more
 draws follow below.
 
@@ -225,3 +246,34 @@ the sign-off run's draw, 2 to 13 the seeds) and '.' a window never drawn::
       c08r20     0  c09r20    36  c10r20    45  c11r20   176  c12r20    13  c13r20    44
    drc_windows: the most wired window never drawn is c10r02 with 2596 pieces; drawn windows hold 0 to 15333, median 7787
    drc_windows: 171 of the die's 315 windows covered
+
+release-3.1: make release on a clean clone
+------------------------------------------
+
+``make release`` on a clean clone of commit 3268882 with an empty ``build/``
+took 173 minutes, beside the 3.1 sign-off runs, the DRC draws and CI. It
+rebuilt all seven releases, and the seven final DEFs equal those of the
+earlier runs: ``6d253ca6...`` (1.0), ``3130c0d9...`` (1.1), ``f8a9010d...``
+(2.0), ``3c55893c...`` (2.1), ``38894609...`` (2.2), ``7993d814...`` (3.0) and,
+for 3.1, ``510476c3...``, t31-6's. 89 of its 90 steps passed, and the sign-off
+runs of releases 1.0 to 3.0 ended with SIGNOFF PASS under the release bars with
+their records compared. The 3.1 sign-off run passed 28 checks and failed the
+record, because 3268882 does not yet hold the 3.1 rows of ``runs/signoff.csv``,
+which came with the next commit::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for olm_slice_3_1: run once with --record, and commit it
+   SIGNOFF FAIL olm_slice_3_1 (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: 3.1-signoff-run FAIL
+   signoff: FAIL
+
+Every other 3.1 step passed there, the bench's take-over cases with and
+without the mend among them. The lock check is not applicable in a clone that
+has no locked files beside it.
+
+ci-3.1b: CI on the final sources
+--------------------------------
+
+``.ci/run`` on a clean clone of commit 1a08b50 (the bench of 7dabc18) with an
+empty home passed all 32 steps in 1,245 s, beside the release run and the
+t31-6b sign-off run on the same machine.
