@@ -719,7 +719,8 @@ bars on the layout of the run t31-6 (commit 3268882), which the later commit's
 bench case does not change. The run release-3.1, ``make release`` on a clean
 checkout of 3268882, rebuilt all seven releases to the same final DEFs and
 failed only 3.1's record check, since the record came with the next commit.
-Its patches in
+In the same clone at commit 1a08b50, the run release-3.1b signed 3.1 off with
+the release bars and the record compared. Its patches in
 ``eco/release_3_1`` (REVISION 0x0301, the take-over margin in the configuration
 unit and the modify step, and the testbench's rule and cases) are applied to a
 copy of the 3.0 copy in ``build/takeover/src`` (``make takeover-source``),

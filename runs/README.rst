@@ -471,6 +471,16 @@ without the SRAMs. The records below the table give the cause and the fix.
      - 58 tracks
      - 0
      - 5,995
+   * - release-3.1b
+     - the clone of release-3.1 at commit 1a08b50
+     - 3.1's whole sign-off run with ``--release`` (PASS, record compared) and
+       the bench's fault run
+     - +65.5
+     - 0
+     - +15.7
+     - 58 tracks
+     - 0
+     - 5,995
 
 From closure-0 on, ``make signoff`` prints the overflow and the other columns
 of the flow's own reports with ``make run-figures``, and the overflow is the
@@ -540,4 +550,4 @@ Records
 * Release 2.1, the tape-out base with spare cells (spare-0 to spare-2, the DRC draws, release-2.1): `Release 2.1 runs <spare_2_1.rst>`_.
 * Release 2.2, REVISION as a metal-only fix from spare cells (fix22-1 to fix22-3, the DRC draws, release-2.2, spares-left, release-2.2b): `Release 2.2 runs <metal_2_2.rst>`_.
 * Release 3.0, the grade's power respin (power-2.2, p30-1 to p30-6, io-1, the DRC draws, release-3.0, arcs-1, release-3.0b): `Release 3.0 runs <respin_3_0.rst>`_.
-* Release 3.1, the take-over margin (t31-1 to t31-6, t31-6b, the DRC draws, ci-3.1, release-3.1, ci-3.1b): `Release 3.1 runs <takeover_3_1.rst>`_.
+* Release 3.1, the take-over margin (t31-1 to t31-6, t31-6b, the DRC draws, ci-3.1, release-3.1, ci-3.1b, release-3.1b): `Release 3.1 runs <takeover_3_1.rst>`_.

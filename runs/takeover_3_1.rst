@@ -277,3 +277,23 @@ ci-3.1b: CI on the final sources
 ``.ci/run`` on a clean clone of commit 1a08b50 (the bench of 7dabc18) with an
 empty home passed all 32 steps in 1,245 s, beside the release run and the
 t31-6b sign-off run on the same machine.
+
+release-3.1b: the 3.1 sign-off on the clean clone
+-------------------------------------------------
+
+In the clone of the run release-3.1, checked out at commit 1a08b50 (the bench
+of 7dabc18), ``make takeover-source`` refreshed the 3.1 copy and ``make
+signoff-takeover-step-signoff-run SIGNOFF_ARGS="-j 8 --release"`` ran the whole
+3.1 sign-off with the release bars on the layout that release-3.1 built from
+clean. It passed with the record compared, and the bench's fault run passed
+after it::
+
+   PASS  bench        15 of 15 items passed, 910 s
+   PASS  mutants      2 of 2 items passed, 1019 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS olm_slice_3_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   takeover-cases-fault: PASS, every case passes on the mended copy and fails at the take-over without the mend
+
+The round-robin mutant was proved equivalent there (20 of 20 in control
+logic). The lock check is not applicable in a clone without the locked files
+beside it, and passes in the working tree.
